@@ -70,29 +70,33 @@ $(STAMPS)/%.settings: FORCE
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(STACK_STAMP) $(RTL_FILES) $(FLOW_SDC) $(STAMPS)/synthesis.settings
+$(RESULTS)/1_synth.odb: $(STACK_STAMP) $(STAMPS)/synthesis.settings $(STAMPS)/synthesis.scripts
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	@grep -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$|_DFF|DFFHQN|SDF' $(REPORTS)/synth_stat.txt | head -20
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.settings \
-    flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
-    flow/pdn.tcl flow/post_pdn.tcl $(wildcard flow/scan_swap.tcl)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.settings $(STAMPS)/floorplan.scripts
 	$(ORFS) do-floorplan
 
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/placement.settings \
-    flow/post_global_place.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/placement.settings $(STAMPS)/placement.scripts
 	$(ORFS) do-place
 
-# Each later stage also depends on its own hook scripts, compared by content
+# Each stage also depends on its own sources and hook scripts, compared by
+# content, so that a fresh checkout of the same files rebuilds nothing
+STAGE_SCRIPTS_synthesis  := $(RTL_FILES) $(FLOW_SDC)
+STAGE_SCRIPTS_floorplan  := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
+                            flow/pdn.tcl flow/post_pdn.tcl flow/scan_swap.tcl
+STAGE_SCRIPTS_placement  := flow/post_global_place.tcl flow/post_detail_place.tcl flow/scan_stitch.tcl
 STAGE_SCRIPTS_clock_tree := flow/pre_cts.tcl flow/post_cts.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_routing    := flow/post_global_route.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_eco        := flow/eco.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_finishing  := flow/post_final_report.tcl flow/stage_timing.tcl
+STAGE_SCRIPTS_extraction := flow/extract.tcl
+STAGE_SCRIPTS_judging    := scripts/clock_report.tcl
 
 $(STAMPS)/%.scripts: FORCE
 	@mkdir -p $(@D)
@@ -105,7 +109,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/clock_tree.settings $(STA
 	$(ORFS) do-cts
 
 # Routing starts only from a tree within the insertion limit
-$(STAMPS)/cts.judged: $(RESULTS)/4_cts.odb scripts/clock_report.tcl
+$(STAMPS)/cts.judged: $(RESULTS)/4_cts.odb $(STAMPS)/judging.scripts
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$<
 	@touch $@
 
@@ -120,11 +124,14 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/cts.judged $(STAMPS)/routing.settings $(STAMPS
 
 $(STAMPS)/grt.judged: $(RESULTS)/5_1_grt.odb
 	@awk -v floor=$(GRT_WNS_FLOOR) ' \
-	  /^grt overflow / { overflow = $$3; seen_overflow = 1 } \
+	  /GRT-0096\] Final congestion report/ { final = 1 } \
+	  final && /^Total / { overflow = $$NF; seen_overflow = 1; final = 0 } \
 	  /^grt timing / { seen_timing = 1; if ($$6 < floor) { print "grt: " $$3 " setup WNS " $$6 " ps, under " floor; bad = 1 } } \
 	  END { if (!seen_overflow || !seen_timing) { print "grt: no overflow or timing summary in the log"; exit 1 } \
 	        if (overflow != 0) { print "grt: overflow " overflow; bad = 1 } exit bad }' \
 	  $(LOGS)/5_1_grt.log
+	@for report in $(REPORTS)/congestion*.rpt; do \
+	  if [ -s "$$report" ]; then echo "grt: congestion reported in $$report"; exit 1; fi; done
 	@touch $@
 
 route: $(RESULTS)/5_route.odb
@@ -136,7 +143,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/grt.judged
 # touches are routed again
 eco: $(RESULTS)/6_1_fill.odb
 
-$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb flow/extract.tcl
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(STAMPS)/extraction.scripts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.spef $(STAMPS)/eco.settings $(STAMPS)/eco.scripts
