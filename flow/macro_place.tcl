@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [$core xMin]
@@ -63,6 +64,22 @@ set state_height [[$state getMaster] getHeight]
 set state_x [expr {$core_left + round($::env(STATE_MACRO_INSET) * $dbu)}]
 set state_y [expr {$core_top - $state_height}]
 $state setOrient MY
+$state setLocation $state_x $state_y
+
+# The router reaches a macro pin only from a track of the pin's layer. With
+# its top on the core's edge the state macro's M4 pins fall between tracks,
+# so it is moved down onto the track grid.
+set pin_layer [$tech findLayer M4]
+set pitch [$pin_layer getPitch]
+set track_y [lindex [[$block findTrackGrid $pin_layer] getGridY] 0]
+foreach iterm [$state getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    set pin_box [$iterm getBBox]
+    break
+  }
+}
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set state_y [expr {$state_y - ($pin_y - $track_y) % $pitch}]
 $state setLocation $state_x $state_y
 $state setPlacementStatus FIRM
 utl::info FLW 915 [format "%s at %.3f %.3f (MY)" [$state getName] \

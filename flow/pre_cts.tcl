@@ -135,7 +135,7 @@ foreach iterm $macro_pins {
   lassign [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clkpin_$name]
+  set net [odb::dbNet_create $block clk_$name]
   $net setSigType CLOCK
   $iterm disconnect
   $iterm connect $net

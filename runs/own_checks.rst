@@ -24,6 +24,8 @@ stack derivation check     the kit's own nine-metal LEF                     fail
 track share                M7 straps added to the grid                      fails, M7 30.6% against 25%
 floorplan check            an unmirrored macro, a moved bitmap macro,       fails on each
                            M8 as the top routing layer
+floorplan check, macro     the placement of route_1, state macro off the    fails, 79 pins off their tracks
+pins                       M4 track grid
 supply check of the flow   the M6 to M7 vias cut                            fails with PSM-0069
 flow log check             a missing output delay, a constraint that        fails on each
                            matches nothing
@@ -34,6 +36,8 @@ four-state simulation      the credit count's reset removed; the            fail
                            ``out_data`` clear removed
 SLVT share                 the limit lowered to 10%                         fails
 clock report               the placed database before the tree              fails, 5,143 ps at SS
+global-route gate          a copy of the log with an overflow of 5; the     fails, ``grt: overflow 5``; fails, names
+                           clean log beside a non-empty congestion report   the report
 top layer of the GDS       a layout with V7 and M8 shapes                   fails, names both layers
 layout picture             a dump line of an unknown kind                   fails, quotes the line
 testbench                  saturation off; bypass off; ten single faults    fails: 4 runs; 9 runs; each its own case

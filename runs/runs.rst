@@ -21,6 +21,9 @@ cts_2        clock      -86.5    -329.1    +20.9 SS   \-     \-     35,622      
                                            +9.3 FF                              the -47 ps gate for routing
 cts_3        clock      +0.3     0.0       +20.9 SS   \-     \-     35,622      insertion 304 ps at SS, skew 79 ps;
                                            +9.3 FF                              ready for global route
+route_1      routing    -11.5    -270.2    +27.0 SS   0      \-     35,622      global route clean; detailed routing
+                                           +10.0 FF                             stopped (DRT-0255), state macro pins
+                                                                                off the M4 tracks
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

@@ -13,6 +13,7 @@ set aspect_low        1.3
 set aspect_high       1.5
 set keep_out          2.0
 set channel_low       20.0
+set state_drop        0.1
 set top_layer         M7
 set chain_count       8
 set chain_balance     0.10
@@ -145,13 +146,44 @@ if {[llength $problems] == 0} {
     }
   }
   set state_box [[lindex $state 0] getBBox]
-  if {[$state_box yMax] != [$core yMax] || [$state_box xMax] > [$core xMin] + [$core dx] / 4
+  if {[$state_box yMax] < [$core yMax] - round($state_drop * $dbu)
+      || [$state_box xMax] > [$core xMin] + [$core dx] / 4
       || [[lindex $state 0] getOrient] ne "MY"} {
     lappend problems "state macro is not in the north-west with its pins east"
   }
 }
 verdict macros [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "four facing pairs, channels [join $channels {, }] um"}]
+
+# Every macro signal pin centred on a track of its layer
+set problems {}
+set pins 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    }
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set origin [lindex [$grid getGridY] 0]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set origin [lindex [$grid getGridX] 0]
+    }
+    incr pins
+    if {($centre - $origin) % [$layer getPitch] != 0} {
+      lappend problems "[$iterm getName] off the [$layer getName] tracks"
+    }
+  }
+}
+verdict macro-pins [expr {$pins > 0 && [llength $problems] == 0}] \
+  [expr {[llength $problems] ? "[llength $problems] pins off their tracks, first: [lindex $problems 0]" \
+    : "$pins macro pins on their layers' tracks"}]
 
 # Rows and cells keep clear of every macro face
 set problems {}
