@@ -2256,7 +2256,7 @@ module agg_slice_tb;
     end
     case_end();
 
-    // a release abandoned by a ring reset may still wait in the core when the next one comes
+    // a release abandoned by a ring reset, followed closely by the next one
     case_begin("release_after_abandoned_release");
     set_job(0, 1'b1, 1, 16'h0a0a);
     for (int k = 0; k < 12; k++) begin
@@ -2272,6 +2272,32 @@ module agg_slice_tb;
       ring_wait(id, status, data, lost);
       wait_ring_running();
       release_slot(25);
+      wait_drain();
+    end
+    read_counters();
+    case_end();
+
+    // A ring reset cuts a release at each point from its header to its
+    // acknowledge under full-rate traffic, and the next release arrives in
+    // the first ring cycle after the reset.
+    case_begin("release_cut_at_each_offset");
+    set_job(0, 1'b1, 1, 16'h0a0a);
+    for (int step = 0; step < 50; step++) begin
+      int next_id;
+      for (int p = 0; p < 40; p++)
+        source.send_packet(0, 26 + p % 2, 1'b0, 0, source.make_payload(0));
+      wait_cycles(6);
+      @(ring_cycle_done);
+      id = source.ring_send(4'd0, OP_WRITE, REG_RELEASE, 16'd26);
+      #(1.0 + 0.5 * real'(step));
+      ring_reset_now(3);
+      wait_ring_cycles(2);
+      next_id = source.ring_send(4'd0, OP_WRITE, REG_RELEASE, 16'd27);
+      ring_wait(id, status, data, lost);
+      ring_wait(next_id, status, data, lost);
+      if (status != ST_ACCEPTED)
+        release_slot(27);
+      poll_idle(data);
       wait_drain();
     end
     read_counters();
