@@ -7,6 +7,12 @@ foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 source [file join [file dirname [info script]] stage_timing.tcl]
+
+# Setup as the functional mode sees it, then with the test inputs free
+set test_inputs [get_ports {scan_mode scan_en}]
+set_case_analysis 0 $test_inputs
+report_stage_timing final_func
+unset_case_analysis $test_inputs
 report_stage_timing final
 
 # Placed cells without fill, decap and taps
