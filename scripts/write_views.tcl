@@ -134,10 +134,18 @@ if {$routed} {
   if {![file exists $spef]} {
     fail "no parasitics extracted, $spef not written"
   }
+  # The name map comes first and takes several megabytes, so the file is
+  # read in blocks until the first net
   set channel [open $spef]
-  set head [read $channel 4000000]
+  set found 0
+  set tail ""
+  while {!$found && ![eof $channel]} {
+    set block "$tail[read $channel 4000000]"
+    set found [regexp -line {^\*D_NET } $block]
+    set tail [string range $block end-64 end]
+  }
   close $channel
-  if {![regexp -line {^\*D_NET } $head]} {
+  if {!$found} {
     fail "$spef holds no net"
   }
   read_spef $spef
