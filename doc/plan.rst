@@ -61,7 +61,7 @@ The top has two parameters. Both are reported in the INFO register.
 ==============  =======  ========  ===============================================
 Parameter       Default  Range     Meaning
 ==============  =======  ========  ===============================================
-RMW_DEPTH       3        2 to 4    packets in flight between macro read and write
+RMW_DEPTH       4        2 to 4    packets in flight between macro read and write
 EGRESS_CREDITS  16       2 to 255  traffic manager's buffer depth for the port,
                                    in beats
 ==============  =======  ========  ===============================================
@@ -139,6 +139,20 @@ Each step of D adds one write-back register of row and state (1,024 + 34 =
 is before hold and timing repair, which are expected to bring D = 3 to about
 48,000 instances. D is set after the first placement from the channel density
 (section 5.2), before RTL freeze.
+
+The first placements gave fewer cells than the estimate. The table compares
+the two depths that were built.
+
+===  ==================  =====  ===========  ============
+D    Synthesized cells   Flops  Clock gates  placed_cells
+===  ==================  =====  ===========  ============
+3    28,355              6,774  40           29,792
+4    33,044              7,868  49           34,258
+===  ==================  =====  ===========  ============
+
+The channels stayed between 26% and 33% dense at D = 4, so D is set to 4, the
+accepted depth nearest the planned size. The clock tree and hold repair bring
+the routed block to about 42,000 instances.
 
 3. Memories
 ===========
@@ -251,6 +265,20 @@ macros, at about 1.4 wide to 1 high, and is fixed at RTL freeze. At D = 3 the
 macros take 11,611 um2 and the synthesized cells about 5,900 um2 with taps
 (estimate). The core is then (11,611 + 5,900) / 0.46 = 38,000 um2, or about
 230 um by 165 um. The macros take about 31% of it.
+
+The floorplan hook computes the outline from the synthesized netlist. At
+D = 4 it gives the outline below, which is fixed at RTL freeze (section 10).
+
+=====================  ==============================
+Item                   Value
+=====================  ==============================
+Die                    227.56 x 163.89 um (37,295 um2)
+Core                   223.24 x 159.57 um (35,622 um2)
+Core margin            2.16 um on every side
+Aspect ratio (core)    1.40:1
+Starting utilization   46% (45.9% after placement)
+Macro share of core    33%
+=====================  ==============================
 
 5.2 Macro row and channels
 --------------------------
@@ -427,3 +455,16 @@ project's own scripts measure what the command does not: utilization and
 channel density, clock insertion and skew with macro pins, the SLVT share (at
 most 35% of cells), scan flush and chain balance, a four-state reset
 simulation, the track share on M6 and M7, and the absence of shapes above M7.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at RMW_DEPTH 4 with the outline of section 5.1. The first
+full run to GDS (run full_1 in the run records) passed the testbench on the
+synthesized and the final netlist, equivalence, the RTL comparison and the
+crossing checks, and its misses are all in the layout, so it asked for no RTL
+change. From here on the RTL under ``rtl/`` and the flow scripts that build
+the frozen database stay as they are. A later functional change is made as an
+ECO: a patch in ``eco/`` that make applies to a copy, a script on the routed
+database, and a sign-off configuration of its own with the same limits and a
+``[frozen]`` table.

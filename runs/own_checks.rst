@@ -48,6 +48,8 @@ protocol models            nine fault configurations                        each
 3. Not done
 ===========
 
-The track share, floorplan, scan and IR checks were not yet run on a routed
-database, and the clock report, top-layer check and hand-off view writer have
-not met a real routed database.
+The checks above have all run on the routed database of full_1 and passed
+there. The SPEF test of the hand-off view writer first failed on a good
+routed SPEF, because it read only the first 4 MB, which hold the name map; it
+now reads the whole file. Its read loop, run alone on a SPEF with a name map
+and no net, fails with "holds no net".

@@ -7,8 +7,9 @@ agg_slice runs
 ==============
 
 The table lists every run that decided something, newest last. Timing is at
-SS in the flow's own reading, before extraction. A dash marks a figure that
-the stage does not give.
+SS in the flow's own reading, before extraction, except for full_1, whose
+figures are sign-off's in the functional mode after extraction. A dash marks a
+figure that the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 Run          Stage      WNS ps   TNS ps    Hold       Ovfl.  DRC    Core um2    Outcome
@@ -24,6 +25,9 @@ cts_3        clock      +0.3     0.0       +20.9 SS   \-     \-     35,622      
 route_1      routing    -11.5    -270.2    +27.0 SS   0      \-     35,622      global route clean; detailed routing
                                            +10.0 FF                             stopped (DRT-0255), state macro pins
                                                                                 off the M4 tracks
+full_1       GDS and    -3.5     -7.3      +21.2 SS   0      0      35,622      routed clean; sign-off misses setup by
+             sign-off                      +2.9 FF                              3.5 ps and slew on 40 pins; routed
+                                                                                repair off; RTL frozen
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

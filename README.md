@@ -9,67 +9,90 @@ metal stack cut to M1 to M7, at 943 ps (1.06 GHz) at the SS corner, with nine
 FakeRAM macros, in SystemVerilog and OpenROAD-flow-scripts with the project's
 own Tcl hooks.
 
-![Placed layout, run place_2](runs/place_2.png)
+![Routed layout, run full_1](runs/full_1.png)
 
-The picture is the placement of run place_2 (commit b1d41ed): the eight
-accumulator macros stand along the south edge in four facing pairs, with the
-read-modify-write logic in the 22 um channels between them, and the bitmap
-macro stands in the north-west.
+The picture is the routed block of run full_1: the eight accumulator macros
+stand along the south edge in four facing pairs, with the read-modify-write
+logic in the 22 um channels between them, and the bitmap macro stands in the
+north-west.
 
 ## Status
 
-The block is **not signed off**. The specification, the protocol models, the
-full-size RTL at RMW_DEPTH 4, the bench, both constraint files and the flow
-through placement are done, and CI passes them. The clock tree meets the
-350 ps insertion cap (304 ps at SS with the macro pins, run cts_3) and setup
-and hold close after it, as estimated from placement. Routing, GDS, the
-hand-off views and the full sign-off run have not been made yet, and the RTL
-is not frozen.
+The block is **not signed off**. The first full run (full_1) went from the
+floorplan to a routed GDS and through the whole sign-off run in both modes at
+SS, TT and FF. Function, equivalence, crossings, placement, routing, DRC, LVS,
+power and IR drop pass. Three misses are left, all in the layout: setup by
+3.5 ps at SS on three add-cycle endpoints, the slew on 39 scan enable pins,
+and the slew at one clock pin at TT. The repair stage on the routed database
+finds them, but its routing did not finish clean, so it is off and they stand
+in `signoff/pending`. The RTL is frozen (RMW_DEPTH 4).
+
+The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
+core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
+of 46%.
 
 ## Targets against results
 
 The table gives each target of the specification against the latest measured
-figure, with the run and commit that gave it. Figures that rest on the
-typical-only FakeRAM views are estimates.
+figure, with the run that gave it. full_1 was made from the scripts of the
+commit that adds its record. Figures that rest on the typical-only FakeRAM
+views are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2.0 cycles per packet | 2.000 | bench workload, b1d41ed |
-| Latency, second beat in to first beat out | 10 cycles | 5 | bench workload, b1d41ed |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 100%; 30 of 30 and 18 of 20 | CI rehearsal, b1d41ed |
-| Placed instances (placed_cells) | about 48,000 | 34,258 at RMW_DEPTH 4, the nearest setting | place_2, b1d41ed |
-| Setup at SS after placement | within 5% (-47 ps) | -22.5 ps | place_2, b1d41ed |
-| Starting utilization | 46% | 45.9% | place_2, b1d41ed |
-| Outline | about 1.4:1 | 1.40:1, core 223.24 x 159.57 um | place_2, b1d41ed |
-| Grid share of M6 and M7 tracks | 15% and 25% | 10.8% and 21.8% | place_2, b1d41ed |
-| Scan chains balanced | 8, within 10% | 8 chains of 982 to 983 | place_2, b1d41ed |
-| Stack | no layer above M7 | none in the derived LEF | place_2, b1d41ed |
-| SLVT share | 35% | 15.4% after placement | place_1 database, db3039b |
-| Clock insertion delay, macro pins included | 350 ps | 303.8 ps at SS, 196.8 ps at FF; skew 79 ps at SS (estimate from placement) | cts_3 |
-| Macro clock lead for the 50 ps macro hold, at FF | about 50 ps | 52.5 ps | cts_3 |
-| Setup and hold after the tree | 0 | setup +0.3 ps at SS, hold +20.9 ps at SS and +9.3 ps at FF (estimate from placement) | cts_3 |
-| Static IR drop | 3% per rail | 2.2% VDD, 2.0% VSS (estimate, assumed activity) | place_1 database, db3039b |
-| Setup and hold, every mode and corner | 0 | not routed | |
-| DRC, LVS, antennas | none | not routed | |
+| Throughput | 2.0 cycles per packet | 2.000 | full_1 (bench workload) |
+| Latency, second beat in to first beat out | 10 cycles | 5 | full_1 (bench workload) |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 and 24 of 24 on the netlists; 100% and 100%; 30 of 30 and 18 of 20 | full_1 |
+| Placed instances (placed_cells) | about 48,000 | 42,670 at RMW_DEPTH 4, the largest accepted depth | full_1 |
+| Setup after placement | within 5% (-47 ps) | -14.6 ps | full_1 |
+| Setup, every mode and corner | 0 | -3.5 ps at SS in func (3 endpoints); +169 ps TT, +225 ps FF; shift passes | full_1 |
+| Hold, every mode and corner | 0 | +2.9 ps at FF, +12.0 TT, +21.2 SS | full_1 |
+| Slew, capacitance, fanout | Liberty's limits | 39 scan enable pins over 0.32 ns at SS (worst 0.355 ns) | full_1 |
+| Clock slew | sign-off's 60 ps | one pin at 65.6 ps at TT | full_1 |
+| Clock insertion delay, macro pins included | 350 ps | 293.5 ps at SS, 193.7 ps at FF; skew 84.4 ps at SS | full_1 (routed) |
+| Macro clock lead for the macro hold, at FF | about 50 ps | 55.2 ps | full_1 (routed) |
+| Static IR drop | 3% per rail | 2.34% VDD, 1.72% VSS | full_1 (sign-off) |
+| Macro power in the IR run | 3 mW each accumulator macro, 1 mW state macro | 3.01 mW each, 2.99 mW | full_1 (sign-off) |
+| SLVT share | 35% | 12.9% | full_1 |
+| Starting utilization | 46% | 45.9% | full_1 |
+| Outline | about 1.4:1 | 1.40:1, core 223.24 x 159.57 um | full_1 |
+| Grid share of M6 and M7 tracks | 15% and 25% | 10.8% and 21.8% | place_2 |
+| Scan chains balanced | 8, within 10% | 8 chains of 982 to 983 | full_1 |
+| No shape above M7 | none | none in the GDS (573 shapes on M7) | full_1 |
+| Routing, DRC, LVS | none | 0, 0 judged markers, clean | full_1 |
 
 ## Open items
 
 Every open sign-off item stands in `signoff/pending`. In short:
 
-- Routing has not started, so every check that needs the routed database or
-  the GDS is open, and the hand-off views are not built.
-- Hold repair after the tree adds 5,533 buffers, about 3,700 of them on scan
-  inputs; the stitch order is the next lever.
-- Two control mutants survive (a release held behind an abandoned release, and
-  a capture enable of the ring handshake); the bench reaches neither at the
-  specified clocks, and both stay listed as weaknesses.
-- The placed size is 34,258 instances against the planned 48,000, because the
+- Setup misses by 3.5 ps at SS on three endpoints of one channel's add cycle,
+  39 scan enable pins of the egress registers are over the slew limit, and
+  one clock pin is 5.6 ps over sign-off's clock slew at TT. The repair stage
+  on the routed database (`ECO_REPAIR`) fixes the first two in the database,
+  but its detailed routing stopped with DRT-1231 and, once the wires around
+  the pin were removed, kept 515 markers (run full_1). It is off until it
+  routes clean.
+- runs/signoff.csv, which sign-off's record check reads, is not yet written.
+- Hold repair after the tree adds 5,639 buffers, 3,677 of them last before a
+  scan input.
+- Two control mutants survive in the ring handshake (90, the request term of
+  a stalled release, and 98, the capture enable of the access registers).
+  Both act only while a release is still waiting in the core when the next
+  access is captured. At the specified clocks a release waits at most 8 core
+  cycles, and the next access after a ring reset comes at least 21 cycles
+  later, so no legal stimulus reaches them; the bench case
+  `release_cut_at_each_offset` sweeps a ring reset across a release at 50
+  offsets, which is the closest legal timing. The stall logic is margin for
+  a core clock slower than specified (it acts from about 3.3 ns). Both stay
+  listed as weaknesses, 18 of 20 control mutants against a bar of 14.
+- The placed size is 42,670 instances against the planned 48,000, because the
   RTL holds fewer flops than the plan estimated (7,868 against 8,200) and
   RMW_DEPTH is already at its largest setting.
-- The flow's own timing reading leaves `scan_mode` free, so its worst path
-  groups include paths that sign-off removes by case analysis.
+- The DRC deck of sign-off ran on 79 of the die's 391 windows.
 
-The design has one level, so no flat timing script is needed.
+The design has one level, so no flat timing script is needed. The SDC sets no
+limit on clock-path slew, so no clock slew script of the project's own is
+needed; sign-off's own clock slew check stands.
 
 ## Tools
 
