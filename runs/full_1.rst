@@ -83,7 +83,9 @@ GDS and the sign-off run were made from the database that routing left.
 
 Every check in the failed list passed its items and failed only because its
 pending row, written before routing, had nothing left under it. Those rows
-are removed. The misses are these::
+are removed. A second whole run with ``--record`` gave the same figures and
+wrote runs/signoff.csv, which the record check compares with later runs. The
+misses are these::
 
     fail setup/func/SS: -0.003523 ns (at least 0), u_rmw.u_acc[1].select_ram$_DFF_P_/QN to u_rmw.u_acc[1].row_stage[0].row[46]$_DFF_P_/D; 3 of 16936 endpoints miss
     fail slew/func/SS: 39 pins over; worst u_result.out_data[503]$_SDFF_PP0_/SE 0.3546 ns (at most 0.32)

@@ -31,4 +31,6 @@ full_1       GDS and    -3.5     -7.3      +21.2 SS   0      0      35,622      
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a
-record of its own in this folder, under its name.
+record of its own in this folder, under its name. ``signoff.csv`` holds the
+main figures of full_1 as ``signoff run signoff/agg_slice.toml --record``
+wrote them; sign-off's record check compares every later run with it.

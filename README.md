@@ -72,7 +72,6 @@ Every open sign-off item stands in `signoff/pending`. In short:
   but its detailed routing stopped with DRT-1231 and, once the wires around
   the pin were removed, kept 515 markers (run full_1). It is off until it
   routes clean.
-- runs/signoff.csv, which sign-off's record check reads, is not yet written.
 - Hold repair after the tree adds 5,639 buffers, 3,677 of them last before a
   scan input.
 - Two control mutants survive in the ring handshake (90, the request term of
@@ -111,7 +110,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, then the flow through placement, its log, floorplan and track-share checks, and the early sign-off run |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views |
+| `make views` | GDS, abstract LEF, SDC, netlist, and SPEF and Liberty model for SS, TT and FF, under `build/views` |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
