@@ -97,3 +97,13 @@ max    = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 10
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die of 227.56 x 163.89 um around a core of 223.24 x 159.57 um (1.40:1),
+# from the 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 37300
