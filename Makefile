@@ -91,7 +91,8 @@ STAGE_SCRIPTS_synthesis  := $(RTL_FILES) $(FLOW_SDC)
 STAGE_SCRIPTS_floorplan  := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
                             flow/pdn.tcl flow/post_pdn.tcl flow/scan_swap.tcl
 STAGE_SCRIPTS_placement  := flow/post_global_place.tcl flow/post_detail_place.tcl flow/scan_stitch.tcl
-STAGE_SCRIPTS_clock_tree := flow/pre_cts.tcl flow/post_cts.tcl flow/stage_timing.tcl
+STAGE_SCRIPTS_clock_tree := flow/pre_cts.tcl flow/scan_enable_tree.tcl flow/post_cts.tcl flow/scan_restitch.tcl \
+                            flow/stage_timing.tcl
 STAGE_SCRIPTS_routing    := flow/post_global_route.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_eco        := flow/eco.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_finishing  := flow/post_final_report.tcl flow/stage_timing.tcl

@@ -82,6 +82,12 @@ export PDN_M7_PITCH        = 6.48
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
+
+# Slew and load repair keeps a margin for the difference between the flow's
+# wire estimate and sign-off's extraction: the scan enable pins of full_1 were
+# 11% over the limit after extraction and clean in the flow
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/post_global_place.tcl
 export SCAN_STITCH_TCL               = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/post_detail_place.tcl
@@ -108,6 +114,11 @@ export MACRO_CLOCK_OFFSET     = 60
 export CLOCK_TAP_BUFFER       = BUFx4_ASAP7_75t_L
 
 export HOLD_SLACK_MARGIN      = 10
+
+# Setup is repaired to a margin, here and at global route, so that the routed
+# database meets SS without repair: full_1 lost 17 ps from the tree to
+# detailed route and missed by 3.5 ps
+export SETUP_SLACK_MARGIN     = 20
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -365,6 +365,170 @@ foreach root $register_roots {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Far register clock pins
+# ------------------------------------------------------------------------------
+
+# Gate above a register tree net, or the port for the ungated registers
+proc clock_group {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![is_tree_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The sink clusters are capped at 80 um, but the builder left a few registers
+# over 100 um from their leaf buffer, whose wire alone broke the clock slew
+# limit (u_result.out_last, 115 um). Such a pin moves to the nearest leaf net
+# of the same gate.
+set far_limit [expr {50 * $dbu}]
+set leaves [dict create]
+set far_pins {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_tree_buffer $driver]} continue
+  set group [clock_group $net]
+  lassign [box_center [$clock_pin getBBox]] x y
+  lassign [box_center [$driver getBBox]] driver_x driver_y
+  dict set leaves $group [$net getName] [list $driver_x $driver_y]
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance > $far_limit} {
+    lappend far_pins [list $clock_pin $group $distance $x $y]
+  }
+}
+set moved 0
+foreach entry $far_pins {
+  lassign $entry clock_pin group distance x y
+  set best ""
+  dict for {name location} [dict get $leaves $group] {
+    set candidate [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+    if {$best eq "" || $candidate < [lindex $best 1]} {
+      set best [list $name $candidate]
+    }
+  }
+  if {[lindex $best 1] < 0.6 * $distance} {
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet [lindex $best 0]]
+    incr moved
+    utl::info FLW 965 [format "%s moved from %.1f um to %.1f um of its leaf buffer" \
+      [[$clock_pin getInst] getName] [expr {$distance / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
+  }
+}
+utl::info FLW 966 "[llength $far_pins] register clock pins over 50 um from their leaf buffer, $moved moved"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ------------------------------------------------------------------------------
+# Gate balance
+# ------------------------------------------------------------------------------
+
+# The builder balances each gate's subtree on its own, so the gates' register
+# means spread by 80 ps at SS. Each gate is brought to the mean of every
+# register of clk: a late gate takes its clock from an earlier net of the gate
+# tree, an early one gets delay buffers in front of its clock pin.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gates {}
+foreach name [dict keys $gate_taps] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set registers [clock_sinks [[$inst findITerm GCLK] getNet]]
+      set registers [lmap pin $registers {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+      if {[llength $registers]} {
+        lappend gates [list $inst $registers]
+      }
+    }
+  }
+}
+set all_registers $ungated
+foreach entry $gates {
+  lappend all_registers {*}[lindex $entry 1]
+}
+set delay_count [dict create]
+
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set reference [mean_arrival $all_registers $scene $clock_name]
+  set taps {}
+  dict for {name driver} $gate_taps {
+    set arrival [clock_arrival $driver $scene $clock_name]
+    if {$arrival eq ""} continue
+    set box [expr {$name eq [$root_net getName] ? [[lindex [$root_net getBTerms] 0] getBBox] :
+      [[[$block findInst [get_name [$driver instance]]] findITerm Y] getBBox]}]
+    lappend taps [list [$block findNet $name] $arrival {*}[box_center $box]]
+  }
+  set changed 0
+  set worst 0.0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set input [$gate findITerm CLK]
+    set error [expr {[mean_arrival $registers $scene $clock_name] - $reference}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= $tolerance} continue
+    set driver [[$input getNet] getFirstOutput]
+    set delayed [expr {$driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]]}]
+    if {$error > 0 && !$delayed} {
+      lassign [box_center [$input getBBox]] x y
+      set delay [expr {[mean_arrival $registers $scene $clock_name] -
+        [clock_arrival [pin_of $input] $scene $clock_name]}]
+      set tap [choose_tap $taps $x $y $reference $delay $tolerance]
+      if {[$input getNet] ne [lindex $tap 0]} {
+        $input disconnect
+        $input connect [lindex $tap 0]
+        incr changed
+      }
+    } elseif {$error > 0} {
+      # A delay buffer too many: the last one goes
+      set buffer [$driver getInst]
+      set feed [[$buffer findITerm A] getNet]
+      set net [$input getNet]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr changed
+    } else {
+      set feed [$input getNet]
+      dict incr delay_count [$gate getName]
+      set name "clkdelay_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_[dict get $delay_count [$gate getName]]"
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      incr changed
+    }
+  }
+  utl::info FLW 967 [format "pass %d: %d gates, register mean %.1f ps (%s), worst gate error %.1f ps, %d changed" \
+    $pass [llength $gates] $reference $scene $worst $changed]
+  if {$changed == 0} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # ==============================================================================
 # Timing repair
 # ==============================================================================
@@ -382,6 +546,21 @@ repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Hold buffers, and those last before a scan input
+set hold_buffers 0
+set scan_hold    0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  incr hold_buffers
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      incr scan_hold
+      break
+    }
+  }
+}
+utl::info FLW 969 "$hold_buffers hold buffers, $scan_hold of them last before a scan input"
 
 # ------------------------------------------------------------------------------
 # Timing after the tree

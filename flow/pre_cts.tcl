@@ -6,6 +6,8 @@
 # resistance of the lower layers
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # ------------------------------------------------------------------------------
 # Clock branches
 # ------------------------------------------------------------------------------
