@@ -21,7 +21,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   while {1} {
     set next ""
     foreach load [scan_loads $net] {
-      if {[string match *BTerm* $load] || [[$load getMTerm] getName] eq "SI"} {
+      if {[string match *BTerm* $load]} {
+        if {[string match scan_out* [$load getName]]} {
+          set next $load
+        }
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
         set next $load
       }
     }
@@ -83,9 +87,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach unit $units {
     lassign $unit place members core leaf
     set key [expr {$core ? $leaf : "ring"}]
-    lappend keyed [list [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $places $key]] \
-      double([llength [dict get $places $key]])] [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $places "leaf $leaf"]] \
-      double([llength [dict get $places "leaf $leaf"]])] $place $unit]
+    set group_place [tcl::mathop::+ {*}[dict get $places $key]]
+    set leaf_place  [tcl::mathop::+ {*}[dict get $places "leaf $leaf"]]
+    lappend keyed [list [expr {$group_place / double([llength [dict get $places $key]])}] \
+      [expr {$leaf_place / double([llength [dict get $places "leaf $leaf"]])}] $place $unit]
   }
   set order [lmap entry [lsort -real -index 0 [lsort -real -index 1 [lsort -integer -index 2 $keyed]]] \
     {lindex $entry 3}]
