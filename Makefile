@@ -120,7 +120,9 @@ GRT_WNS_FLOOR := -47
 
 grt: $(STAMPS)/grt.judged
 
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/cts.judged $(STAMPS)/routing.settings $(STAMPS)/routing.scripts
+# The gates are order-only, so that judging a stage again with a changed
+# script does not make the next stage again
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/routing.settings $(STAMPS)/routing.scripts | $(STAMPS)/cts.judged
 	$(ORFS) do-5_1_grt
 
 $(STAMPS)/grt.judged: $(RESULTS)/5_1_grt.odb
@@ -137,7 +139,7 @@ $(STAMPS)/grt.judged: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(STAMPS)/grt.judged
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb | $(STAMPS)/grt.judged
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair of the last violations on the routed database; only the nets that it
@@ -327,19 +329,29 @@ signoff: gds
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks, then the flow through placement with its checks.
-# Every step runs; the summary line counts them and any failure fails CI.
+# Sign-off's function checks run beside the flow through placement and its
+# checks, each on its own cores where the machine has enough. Every step runs;
+# the summary line counts them and any failure fails CI.
 CI_CHECKS := lock,design,bench,coverage,mutants
+CI_CORES  := $(shell nproc)
+CI_FLOW_PIN   := $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(CI_CORES)),taskset -c 0-7)
+CI_CHECKS_PIN := $(if $(CI_FLOW_PIN),taskset -c 8-$(shell expr $(CI_CORES) - 1))
 
 ci:
-	@passed=0; failed=0; \
-	if signoff run signoff/agg_slice.toml --only $(CI_CHECKS) --out build/signoff/ci; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) failed"; fi; \
+	@mkdir -p build/signoff
+	@start=$$(date +%s); \
+	$(CI_CHECKS_PIN) signoff run signoff/agg_slice.toml --only $(CI_CHECKS) --out build/signoff/ci \
+	  > build/signoff/ci.log 2>&1 & checks=$$!; \
+	passed=0; failed=0; \
 	for target in check-stack place ci-logs check-floorplan track-share early; do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  if $(CI_FLOW_PIN) $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: flow through placement done after $$(( $$(date +%s) - start )) s"; \
+	if wait $$checks; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) failed"; fi; \
+	cat build/signoff/ci.log; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 clean-flow:

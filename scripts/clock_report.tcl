@@ -168,6 +168,38 @@ foreach scene [sta::scenes] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+
+# Worst rise or fall slew at a register or macro clock pin in each scene.
+# Sign-off limits it at TT, which lies between the two; the fast corner is
+# held to that limit here as a lower bound.
+set slew_limit 60.0
+foreach scene [sta::scenes] {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [concat $register_pins $macro_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+      set slew [$vertex slew_scenes_string $transition [list [sta::find_scene $scene]] max 0 1]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {$worst_pin eq ""} {
+    lappend failures "$scene: no clock pin slew read"
+    continue
+  }
+  puts [format "%-6s worst clock pin slew %6.1f ps at %s" $scene $worst $worst_pin]
+  dict set figures clock_slew_${scene}_ps [format %.1f $worst]
+  if {$scene eq "fast" && $worst > $slew_limit} {
+    lappend failures [format "fast: clock pin slew %.1f ps at %s over %.0f ps" $worst $worst_pin $slew_limit]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
