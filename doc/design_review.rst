@@ -14,6 +14,10 @@ errors, mode changes and budgets before design work started. The table gives
 every fault that was found, with its failing case, its severity, the fix and
 the test or run that covers it. A serious fault gives wrong sums, a hung port
 or a block that cannot be integrated. A minor one costs rate, area or margin.
+Every bench case named in the table passed in the sign-off run of full_1, on
+the RTL and on the synthesized and final netlists, and so did the scan flush
+and the four-state simulation. Figures that rest on the typical-only FakeRAM
+views are marked as estimates.
 
 ====  ==============================================  ========  ==============================================  ==========================================
 ID    Failing case                                    Severity  Fix                                             Covered by
@@ -50,18 +54,24 @@ R7    With the stale flag sampled at edge 1, the      minor     The stale flag i
       stale copy loses the first chunk. With the                the order stale, bypass, macro data.            drop_on_stale_then_open
       bypass ahead of stale, a packet dropped on a
       stale copy forwards undefined macro data.
-R8    Two write-back registers per step of D, one     minor     Each step of D adds one write-back register.    run place_1 and the synthesis of each
-      of which nobody reads (1,058 flops at                                                                     RMW_DEPTH tried
+R8    Two write-back registers per step of D, one     minor     Each step of D adds one write-back register.    runs place_1 and place_2 (RMW_DEPTH 3
+      of which nobody reads (1,058 flops at                                                                     and 4), 1,094 flops per step of D
       D = 3).
-R9    Adding 3 mW and 1 mW of macro power on top      minor     Macro power is added only for a shortfall       macro power lines of the sign-off IR run
-      of the FakeRAM Liberty, which already gives               that the IR run reports.                        (not yet run)
-      about 3 mW, counts it twice.
+R9    Adding 3 mW and 1 mW of macro power on top      minor     Macro power is added only for a shortfall       macro power in the sign-off IR run, run
+      of the FakeRAM Liberty, which already gives               that the IR run reports.                        full_1: 3.01 to 3.02 mW each accumulator
+      about 3 mW, counts it twice.                                                                              macro and 2.99 mW the state macro from
+                                                                                                                the FakeRAM Liberty, so none is added.
+                                                                                                                Static IR drop VDD 2.34%, VSS 1.72%
+                                                                                                                against 3% (estimates)
 R10   The kit's FakeRAM Verilog models OR each        minor     The project keeps one overwrite model of both   bench release: reuse_after_release; the
       write into the word, so a reused copy keeps               macros for its simulations and names it to      four-state simulation
       old bits.                                                 sign-off.
-R11   A macro clock offset of 50 ps set at SS is      minor     The offset is designed at FF.                   FF hold at the macro pins in sign-off
-      about 29 ps at FF, where hold at the macro                                                                timing and the clock report (not yet run)
-      inputs binds.
+R11   A macro clock offset of 50 ps set at SS is      minor     The offset is designed at FF.                   sign-off timing, run full_1: hold at the
+      about 29 ps at FF, where hold at the macro                                                                1,148 macro input pins +16.5 ps at FF
+      inputs binds.                                                                                             (+33.1 TT, +63.2 SS), worst hold of the
+                                                                                                                block +2.9 ps at FF. Clock report, run
+                                                                                                                full_1: macro lead 55.2 ps at FF
+                                                                                                                (estimates)
 R12   A ring reset during an open register access     minor     The handshake is four-phase on levels, and      bench ring_reset: ring_reset_in_access;
       clears a toggle handshake's reference, and                its address and data registers are not          bench core_reset: core_reset_in_access
       the core sees a phantom request.                          reset.
@@ -83,8 +93,9 @@ R16   Nothing marked the start of a ring frame, so    serious   Bits 15:14 of ev
       after a ring reset in mid-frame a data word               header, body, reserved). A frame is abandoned   bench ring: abandoned_frames
       could be taken as a command.                              on an idle word or a new header (interface
                                                                 specification, sections 7.1 and 7.2).
-R17   Supply pins along whole M7 straps hide the      serious   Only the end segments of the M7 straps at the   sign-off grid and IR checks (not yet run);
-      drop along M7 from IR analysis, because                   block edges are supply pins, and the IR         track share in CI
-      without M8 and M9 the chip grid can join the              analysis is fed there. The straps are sized
-      block's M7 straps only at the block edges.                from that result within the track limits.
+R17   Supply pins along whole M7 straps hide the      serious   Only the end segments of the M7 straps at the   sign-off grid and IR checks, passed in run
+      drop along M7 from IR analysis, because                   block edges are supply pins, and the IR         full_1 with the drop fed from the 68 VDD
+      without M8 and M9 the chip grid can join the              analysis is fed there. The straps are sized     and 70 VSS pin segments on M7. Track
+      block's M7 straps only at the block edges.                from that result within the track limits.       share in CI and in run full_1 (M6 10.8%,
+                                                                                                                M7 21.8%)
 ====  ==============================================  ========  ==============================================  ==========================================

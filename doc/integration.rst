@@ -11,13 +11,52 @@ agg_slice integration notes
 
 ``agg_slice`` is a flat hardened block with one instance per switch port, 16
 in all. Each instance sits between its port's parser (west) and the traffic
-manager (east), with the register ring, clocks and test pins on its north
-edge. The outline is about 230 um by 165 um (estimate) and is fixed at RTL
+manager (east), with the register ring, clocks, resets and test pins on its
+north edge. The die is 227.556 x 163.89 um (run full_1) and is fixed at RTL
 freeze. The block uses every layer from M1 to M7 and is built on the derived
-seven-metal ASAP7 stack, which the chip must use as well. Ports and their
-behaviour are given in the interface specification.
+seven-metal ASAP7 stack, which has no layer above M7. The chip must use the
+same stack. Ports and their behaviour are given in the interface
+specification.
 
-2. Clocks
+Every figure below names the run that made it. The FakeRAM views have typical
+timing and power only, so the figures that rest on them are estimates: the
+Liberty timing of the block, the macro timing margins, the macro power and
+the IR drop.
+
+2. Pins
+=======
+
+Signal pins are placed by script in bit order. Each is a 0.024 um by 0.3 um
+rectangle on a routing track at the die edge. The table gives the sides and
+spans, from the abstract LEF of run full_1.
+
+=============  ================================================  =====  =====  ===================
+Edge           Ports                                             Pins   Layer  Span (um)
+=============  ================================================  =====  =====  ===================
+West           ``in_data``, ``in_header``, ``in_valid``,         579    M4     y 88.2 to 161.6
+               ``in_last``, ``in_ready``
+East           ``out_data``, ``out_desc``, ``out_valid``,        579    M4     y 88.2 to 161.6
+               ``out_last``, ``out_credit``
+North          ``ring_clk``, ``ring_rst_n``, ``ring_in``,        34     M5     x 76.1 to 95.6
+               ``ring_out``
+North          ``clk``, ``rst_n``                                2      M5     x 113.5 to 114.0
+North          ``scan_mode``, ``scan_en``                        2      M5     x 116.0 to 116.5
+North          ``scan_in``, ``scan_out``                         16     M5     x 15.8 to 211.7
+North, south   ``VDD``, ``VSS``                                  138    M7     section 9
+=============  ================================================  =====  =====  ===================
+
+On the west edge ``in_data`` rises from bit 0 at the south to bit 511, followed
+by ``in_header`` from bit 0, and ``in_valid``, ``in_last`` and ``in_ready`` at
+the top. On the east edge ``out_data`` rises from bit 511 at the south to bit
+0, followed by ``out_desc`` from bit 63, and ``out_valid``, ``out_last`` and
+``out_credit`` at the top. The 128 bits of each beat that serve one macro pair
+therefore lie together on both edges. The west and east pins stay above the
+macro row, because the macros block M1 to M4 beside it. The scan pins of
+chain i sit near the middle of the i-th eighth of the width, ``scan_in[i]``
+0.48 um west of ``scan_out[i]``. North pins lie between the M5 straps, and M7
+at the north edge carries only the supply pins.
+
+3. Clocks
 =========
 
 The block has two clock pins. The table gives their sources.
@@ -31,12 +70,82 @@ ring_clk     chip ring clock, asynchronous to      4.0 ns      unused, may stop
              ``clk``
 ===========  ====================================  ==========  ====================
 
-The insertion delay from ``clk`` to every sink, macro clock pins included, is
-at most 350 ps, so that the chip can balance the block against the parser and
-the traffic manager. The block is timed with a BUFx4 driving each clock pin,
-a BUFx2 driving every other input and a 10 fF load on every output.
+Both trees are built and routed inside the block, and the chip sees them as
+fixed insertion delays. The ``clk`` tree reaches 7,784 registers and the nine
+macro clock pins, and the ``ring_clk`` tree the 84 registers of the ring node
+(run full_1). The table gives the arrivals at the sinks after routing and
+extraction, measured from the pin with a BUFx4 driving it.
 
-3. Resets
+===================================  ===============  ======  ===============  ====================
+Figure (ps)                          SS               TT      FF               Source, run full_1
+===================================  ===============  ======  ===============  ====================
+``clk`` registers, latest            293.5            open    193.7            clock report
+``clk`` registers, mean              261.7            open    166.0            clock report
+``clk`` registers, skew              84.4             open    67.4             clock report
+``clk`` macro clock pins             163.4 to 183.1   open    94.6 to 110.7    clock report
+``clk`` registers, mean of early     239.9            182.9   152.4            sign-off
+and late
+``ring_clk`` registers, mean of      85.9             63.1    50.1             sign-off
+early and late
+===================================  ===============  ======  ===============  ====================
+
+The clock report takes late arrivals, with the 5% derate, at the SS and FF
+corners of the flow. The flow has no typical corner, so the TT figures of the
+clock report are open. The latest arrival is the insertion delay, which must
+be at most 350 ps at every corner, macro clock pins included. Sign-off's mean
+lies midway between early and late arrivals, and the port budgets of section 4
+are measured from the register nearest it.
+
+The chip must therefore balance its tree so that the port registers of the
+parser and the traffic manager are clocked at the arrival at the block's
+``clk`` pin plus this mean, at each corner. The port registers of the block
+are clocked within 45.3 ps of the mean at SS, against sign-off's limit of
+47.2 ps (run full_1). The hand-off Liberty models carry the insertion as
+clock tree path arcs (section 10), and give 8.0 fF on ``clk`` and 2.2 fF on
+``ring_clk`` as pin loads at SS (run full_1).
+
+4. Port budgets
+===============
+
+The port budgets are the specification's targets. Each is the delay outside
+the block, measured from the clock at the block register nearest the mean
+arrival of section 3. Every minimum delay outside is zero. The block is timed
+with a BUFx2_ASAP7_75t_R driving every input other than the clocks, a
+BUFx4_ASAP7_75t_R driving each clock pin and a 10 fF load on every output.
+The table gives the budgets of each interface, with the time left inside the
+block after 28 ps of setup uncertainty.
+
+===========  =============================================  ===========  ================  ========
+Interface    Ports                                          Clock        Outside, maximum  Inside
+===========  =============================================  ===========  ================  ========
+Ingress      ``in_valid``, ``in_last``, ``in_data``,        clk          377.2 ps (40%)    538 ps
+             ``in_header`` (inputs)
+Ingress      ``in_ready`` (output)                          clk          377.2 ps (40%)    538 ps
+Egress       ``out_valid``, ``out_last``, ``out_data``,     clk          471.5 ps (50%)    444 ps
+             ``out_desc`` (outputs)
+Egress       ``out_credit`` (input)                         clk          471.5 ps (50%)    444 ps
+Ring         ``ring_in``, ``ring_out``                      ring_clk     1,800 ps (45%)    2,172 ps
+Test         ``scan_mode``, ``scan_en``, ``scan_in``,       clk          377.2 ps (40%)    538 ps
+             ``scan_out``
+Scan shift   every port except ``clk``, ``rst_n`` and       clk, 10 ns   4,000 ps (40%)    5,972 ps
+             ``ring_rst_n``
+===========  =============================================  ===========  ================  ========
+
+The reset pins have no clock. The path from each to the first stage of its
+synchronizer is bounded to 943 ps and has no hold requirement. In run full_1
+every port path met its budget at SS, TT and FF in both modes. The table
+gives the smallest margins.
+
+==============  ===================  ======  =====  ==================
+Check           Margin (run full_1)  Corner  Mode   Port
+==============  ===================  ======  =====  ==================
+Input setup     30.7 ps              SS      func   ``in_valid``
+Output setup    45.9 ps              SS      func   ``out_data[13]``
+Input hold      5.3 ps               FF      shift  ``in_last``
+Output hold     22.1 ps              FF      shift  ``ring_out[3]``
+==============  ===================  ======  =====  ==================
+
+5. Resets
 =========
 
 ``rst_n`` and ``ring_rst_n`` are active-low asynchronous pins. Each is
@@ -48,58 +157,65 @@ rising edges of the reset's own clock.
 Edge                      Event
 ========================  ====================================================
 3rd after the pin falls   outputs clear (``in_ready`` and ``out_valid`` for
-                          the core, ``ring_out`` for the ring)
+                          the core, ``ring_out`` sends idle words for the
+                          ring)
 4th after the pin falls   logic behind them reset
 4th after the pin rises   logic runs again, ``in_ready`` may rise
 ========================  ====================================================
 
-The minimum low time is three cycles of the pin's own clock, 2.83 ns for
-``rst_n`` and 12 ns for ``ring_rst_n``. The two resets may be asserted
-together or in any order. At power-up both are held low until both clocks
-have run for the minimum time, and then released in any order. A core reset
-clears the job table, so every job is disabled until software writes it
-again.
+The minimum low time is three cycles of the pin's own clock with that clock
+running, 2.83 ns for ``rst_n`` and 12 ns for ``ring_rst_n``. The two resets
+may be asserted together or in any order. At power-up both are held low until
+both clocks have run for the minimum time, and then released in any order.
+With ``scan_mode`` high both resets are held inactive inside the block.
 
-A core reset alone leaves the ring running, and an open register access is
-applied when the reset ends. A ring reset alone leaves traffic running. The
-node sends idle words and drops the words that arrive while it is in reset,
-so frames passing through the slice are lost. The ring controller must time
-out a frame that does not come back and send it again.
+A core reset clears the job table and the counters, so software programs the
+job table again after every core reset. The core takes no register access for
+15 cycles after the reset ends. A core reset alone leaves the ring running,
+and an open register access is applied before the reset, after it, or both. A
+ring reset alone leaves traffic running. The node sends idle words and drops
+the words that arrive while it is in reset, so frames passing through the
+slice are lost. The ring controller must time out a frame that does not come
+back and send it again. The interface specification, section 9 (Resets),
+gives the full rules.
 
-4. Egress credits
+6. Egress credits
 =================
 
 The traffic manager grants the slice ``EGRESS_CREDITS`` beats (16 by default),
 which must equal its buffer depth for the port. It returns each credit as a
-one-cycle pulse on ``out_credit`` and never returns more than it was given. Full rate needs a
-grant of at least L + 8 beats, where L is the number of cycles from an egress
-beat to the return of its credit (the interface specification, section 5.3).
-The INFO register reports the grant that the block was built with.
+one-cycle pulse on ``out_credit`` and never returns more than it was given.
+Full rate needs a grant of at least L + 8 beats, where L is the number of
+cycles from an egress beat to the return of its credit (interface
+specification, section 5.3). The INFO register reports the grant that the
+block was built with.
 
 The traffic manager's port for the slice must be reset by the same ``rst_n``.
 The slice reloads its credit count with the full grant at a core reset, so the
 port must drop every beat that it holds for the slice, including a partial
 result, and must return no credit for a beat sent before the reset.
 
-5. Register ring
+7. Register ring
 ================
 
 The 16 slices are chained from ``ring_out`` to ``ring_in`` in port order, so
-that each hop joins neighbouring north edges. A header's hop field gives the
-number of nodes that the frame passes before its target, and each node adds
-one ``ring_clk`` cycle. The field has four bits, so the controller reaches
-the first 16 nodes after it. Any other node on the ring placed ahead of the
-slices counts as a hop. Both ring ports are registered at the north edge. The
-block is timed with 45% of the ring period (1.8 ns) outside each ring port
-and no minimum delay outside, so the chip must meet hold between nodes with
-its own ring clock skew.
+that each hop joins neighbouring north edges. Each node adds one ``ring_clk``
+cycle. The four-bit hop field reaches the first 16 nodes after the
+controller, and any other node on the ring placed ahead of the slices counts
+as a hop. Both ring ports are registered at the north edge, and the block is
+timed with no minimum delay outside, so the chip must meet hold between nodes
+with its own ring clock skew.
 
-6. Scan
+Words, frames, register access, status and retry are given in the interface
+specification, section 7 (Register ring), and the register map and the
+software rules in its section 8 (Registers).
+
+8. Scan
 =======
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of
-about 1,025 flops each (estimate) and balanced within 10%. The table gives the
-test inputs in each mode.
+982 to 983 flops each (run full_1). The table gives the test inputs in each
+mode.
 
 =============  ==========  ========  ==================================
 Mode           scan_mode   scan_en   clk
@@ -113,37 +229,154 @@ With ``scan_mode`` high, ``ring_clk`` is replaced by ``clk`` inside the block
 and both resets are held inactive. The kit's scan flops have only an inverted
 output, so each stage inverts the shifted data, and the chain order and its
 inversions are read from the hand-off netlist. The six flops of the two reset
-synchronizers are in no chain. Scan ports are timed with 40% of the shift
-period outside. ``scan_out`` is undefined in functional operation.
+synchronizers are in no chain. ``scan_out`` is undefined in functional
+operation.
 
-7. Power
+9. Power
 ========
 
-The supply pins are the end segments of the block's vertical M7 straps at its
-north and south edges, and there are no others. The chip has no layer above
-M7, so it cannot cross the block, and it feeds the block only through these
-segments. The chip's M7 grid must therefore continue every strap of the block
-at the same x position and at least the same width at both edges, as the
-abstract LEF gives them. The block's IR limit of 3% per rail is measured from
-these pins. The chip grid's own drop up to the pins adds to it and must be
-budgeted at chip level.
+The block's grid has M1 and M2 rails on every row, M5 straps at a 2.7 um
+pitch that also take the macros' M4 supply pins, horizontal M6 straps 0.288 um
+wide at an 8.1 um pitch and vertical M7 straps 0.544 um wide at a 6.48 um
+pitch. VDD and VSS alternate at half the pitch. The M7 straps run from the
+south edge of the die to the north edge. The supply pins are the end segments
+of these straps in the 2.16 um die margin at the north and south edges, and
+there are no others. The table gives them, from the abstract LEF of run
+full_1.
 
-8. Hand-off views
-=================
+=====  ======  ============  ====================  ========  ==================
+Net    Straps  Pin segments  First strap centre    Pitch     Segment
+=====  ======  ============  ====================  ========  ==================
+VDD    34      68            x = 7.02 um           6.48 um   0.544 x 2.16 um
+VSS    35      70            x = 3.78 um           6.48 um   0.544 x 2.16 um
+=====  ======  ============  ====================  ========  ==================
 
-``make`` builds every view from the routed database. The table lists them.
+The chip has no layer above M7, so its grid cannot cross the block, and the
+abstract LEF obstructs M1 to M7 over the whole outline. The chip's M7 grid
+must continue every strap at the same x position and at least the same width
+across both the north and the south edge, so that all 138 segments are
+joined. Its M6 and lower straps stop at the block edges.
 
-=============  ==============================================================
-View           Contents
-=============  ==============================================================
-GDS            routed layout, with no shape above M7
-Abstract LEF   outline, signal and supply pins, obstructions on M1 to M7, on
-               the derived seven-metal technology LEF
-Liberty        timing model of the ports at the SS, TT and FF corners
-Netlist        final gate-level Verilog with scan chains and clock tree
-SPEF           parasitics of the routed block
-SDC            ``func`` and ``shift`` modes with the port budgets
-=============  ==============================================================
+The block's drop was measured with ideal supplies at these segments. The
+static IR drop is 2.34% (16.4 mV) on VDD and 1.72% (12.1 mV) on VSS, against
+the specification's 3% per rail (run full_1, estimate). The drop of the chip
+grid up to the segments adds to it and must be budgeted at chip level. The
+workload power is 41.7 mW at TT, of which 27.1 mW is in the macros (run
+full_1, estimate).
 
-The macro views have typical timing only, so the Liberty timing and every
-figure that rests on the macros are estimates.
+10. Hand-off views
+==================
+
+``make views`` writes every view into ``build/views`` from the routed
+database of the run and its GDS. The layout views, the netlist and the SDC
+come from one OpenROAD session with the SS libraries. Each corner's SPEF and
+Liberty model comes from a session of its own, which reads only that
+corner's libraries and the FakeRAM views, so that every arc of the model is
+that corner's. The table lists the views, how each is made and what checks it
+after writing.
+
+=============  ===========================  ==========================================  ======================================
+View           File                         Made by                                     Checked after writing
+=============  ===========================  ==========================================  ======================================
+GDS            ``agg_slice.gds``            copy of the flow's streamed layout, with    none in ``make views``. The same file
+                                            fill                                        passed the top-layer check, sign-off's
+                                                                                        LVS and its DRC on 79 of 391 windows
+                                                                                        (run full_1)
+Abstract LEF   ``agg_slice.lef``            ``write_abstract_lef                        searched for M8, M9, V7 and V8, and
+                                            -bloat_occupied_layers`` on the derived     fails on any. Not read back
+                                            seven-metal technology LEF
+Netlist        ``agg_slice.v``              ``write_verilog`` without fill, tap and     none
+                                            decap cells
+SDC            ``agg_slice.sdc``            functional-mode constraints read with       none
+                                            ``scan_mode`` and ``scan_en`` held at 0
+                                            and clocks propagated, written by
+                                            ``write_sdc``
+SPEF           ``agg_slice_ss.spef``,       ``extract_parasitics`` with the kit's       read back by ``read_spef`` in the
+               ``_tt``, ``_ff``             one set of extraction rules                 same session, after a test that it
+                                                                                        holds a net. The Liberty model is
+                                                                                        timed on it
+Liberty        ``agg_slice_ss.lib``,        ``write_timing_model`` on the SPEF, from    none
+               ``_tt``, ``_ff``             the functional-mode constraints with
+                                            ``set_driving_cell`` skipped
+=============  ===========================  ==========================================  ======================================
+
+The abstract LEF gives the outline, the 1,212 signal pins of section 2 and the
+supply pins of section 9. Its obstructions cover the whole outline on M1 to
+M7 and on the threshold-voltage layers, and it names no layer above M7 (run
+full_1).
+
+The netlist holds the scan chains, the clock trees and the repair buffers,
+and the chain order and the inversion of each stage are read from it.
+
+The SDC is written as the tool reads the functional mode. Its port delays
+refer to the clock pin of one block register, chosen in the writing session
+as the register nearest the mean arrival
+(``u_rmw.u_acc[6].row_stage[1].row[101]$_DFF_P_/CLK`` in run full_1). That
+session holds no parasitics, so the choice differs from sign-off's, which is
+made at each corner with its parasitics. The pin lies inside the block, so the
+SDC serves timing of the block with its netlist and SPEF, and the chip times
+the block through the Liberty model.
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same parasitics and differ only in their date line (run full_1).
+
+Each Liberty model is written from the functional mode. The SDC's two
+``set_driving_cell`` commands are skipped, because ``write_timing_model`` would
+add the driver's delay to every arc and the chip would count it a second
+time. The ports therefore have ideal transitions in the model, and its hold
+requirements at the inputs are larger than sign-off's by the driver delay.
+The model's own SS session reports -22.8 ps of hold slack at ``in_data[324]``
+with ideal transitions, on a path that sign-off, with the BUFx2 driver,
+passes (run full_1). The chip must meet these requirements with its own
+drivers.
+Setup and hold at the inputs are given against the ``clk`` pin and include the
+insertion delay, up to 278.6 ps of setup and 187.9 ps of hold at SS (run
+full_1). The table gives the clock tree path arcs of the models of run
+full_1, for a rising clock.
+
+==========  ==========  ========  ========  ========
+Pin         Arc (ps)    SS        TT        FF
+==========  ==========  ========  ========  ========
+clk         minimum     128.6     97.2      78.9
+clk         maximum     255.8     202.8     175.6
+ring_clk    minimum     73.5      54.8      44.5
+ring_clk    maximum     83.4      62.2      49.7
+==========  ==========  ========  ========  ========
+
+These arcs are taken with an ideal transition at the pin and no driver, so
+they are lower than the clock report's figures of section 3, which include a
+BUFx4 driving the pin (run full_1). The models are timed with the macros'
+typical-only views, so all their arcs are estimates.
+
+11. Open items
+==============
+
+The block is not signed off. The following items are open after run full_1.
+
+- Setup misses by 3.5 ps at SS in the functional mode on three add-cycle
+  endpoints of ``u_acc[1]`` (``row_stage[0].row[46]``, ``[47]`` and ``[50]``).
+  The paths are inside the block and no port budget is affected.
+- The scan enable pins of 39 egress registers are over the 0.32 ns slew limit
+  at SS (worst 0.355 ns, ``u_result.out_data[503]``), and 29 at TT and 36 at
+  FF, in both modes.
+- One clock pin (``u_result.out_last``) has 65.6 ps of slew at TT against
+  sign-off's 60 ps.
+- The repair stage on the routed database fixes the first two in the
+  database, but its detailed routing did not finish clean, so it is off and
+  the three misses stand.
+- The placed size is 42,670 instances against the specification's estimate of
+  48,000 (design plan, section 2.6).
+- The DRC deck of sign-off ran on 79 of the die's 391 windows.
+- Two control mutants of the ring handshake survive (18 of 20 caught, against
+  a bar of 14). No legal stimulus at the specified clocks reaches them.
+- The clock report has no typical corner, so the insertion delay and skew at
+  TT are open.
+- Of the hand-off views only the SPEF is read back after writing. Read-back
+  checks of the abstract LEF, the Liberty models, the netlist and the SDC are
+  open.
+- The views hold the functional mode only. A shift-mode SDC and a shift-mode
+  timing model are not written.
+- The hand-off SDC chooses its reference register without parasitics, unlike
+  sign-off.
+- The Liberty timing, the macro margins, the macro power and the IR drop stay
+  estimates until the FakeRAM views have timing and power for each corner.

@@ -123,36 +123,65 @@ a stale copy therefore leaves the copy stale for the next one.
 
 D sets the number of write-back registers and bypass sources and leaves
 throughput and latency unchanged. The table gives the depths that are
-accepted. Flop and cell counts are estimates until the first synthesis of each
-depth.
+accepted.
 
-===  ==========  ====================  ========================  ======  =============
-D    Write edge  Write-back registers  Bypass sources            Flops   Before repair
-===  ==========  ====================  ========================  ======  =============
-2    4           0                     sum                       7,150   37,700
-3    6           1                     sum, write-back 1         8,200   40,000
-4    8           2                     sum, write-back 1 and 2   9,250   42,300
-===  ==========  ====================  ========================  ======  =============
+===  ==========  ====================  ========================
+D    Write edge  Write-back registers  Bypass sources
+===  ==========  ====================  ========================
+2    4           0                     sum
+3    6           1                     sum, write-back 1
+4    8           2                     sum, write-back 1 and 2
+===  ==========  ====================  ========================
 
 Each step of D adds one write-back register of row and state (1,024 + 34 =
-1,058 bits) and one bypass source, about 2,300 placed cells. The placed count
-is before hold and timing repair, which are expected to bring D = 3 to about
-48,000 instances. D is set after the first placement from the channel density
-(section 5.2), before RTL freeze.
+1,058 bits) and one bypass source. D is set after the first placement from the
+channel density (section 5.2), before RTL freeze. Two depths were built, and
+the table gives their counts. The placed count is the floorplan check's, which
+leaves out the tie cells.
 
-The first placements gave fewer cells than the estimate. The table compares
-the two depths that were built.
+===  ==================  =====  ===========  ============  =======
+D    Synthesized cells   Flops  Clock gates  placed_cells  Run
+===  ==================  =====  ===========  ============  =======
+3    28,355              6,774  40           29,792        place_1
+4    33,044              7,868  49           34,258        place_2
+===  ==================  =====  ===========  ============  =======
 
-===  ==================  =====  ===========  ============
-D    Synthesized cells   Flops  Clock gates  placed_cells
-===  ==================  =====  ===========  ============
-3    28,355              6,774  40           29,792
-4    33,044              7,868  49           34,258
-===  ==================  =====  ===========  ============
+One step of D therefore adds 1,094 flops, 4,689 synthesized cells and 4,466
+placed cells (runs place_1 and place_2). The channels stayed between 26% and
+33% dense at D = 4 (run place_2), so D is set to 4, the largest accepted
+depth.
 
-The channels stayed between 26% and 33% dense at D = 4, so D is set to 4, the
-accepted depth nearest the planned size. The clock tree and hold repair bring
-the routed block to about 42,000 instances.
+2.6 Size
+--------
+
+The specification estimates the block at about 48,000 placed instances. That
+estimate assumed about 8,200 flops at D = 3 and about 2,300 placed cells per
+step of D. The design holds 7,868 flops at D = 4 (run place_2), and no
+accepted depth reaches the estimate. The planned size is therefore the routed
+count at D = 4, 42,670 instances (run full_1). No logic is added to reach a
+size.
+
+The count is sign-off's placed_cells: standard cells without taps, fill and
+macros, and with the 34 tie cells of the constant descriptor bits. The table
+derives it stage by stage from the flow's logs.
+
+===========================================  =======  ========  ========
+Stage                                        Added    Total     Run
+===========================================  =======  ========  ========
+Detailed placement (7,868 flops)             \-       34,241    full_1
+Clock tree (buffers, inverters and the       1,826    36,067    full_1
+split copies of three clock gates)
+Hold repair after the tree                   5,639    41,706    full_1
+Setup repair and taps after the tree, net    3        41,709    full_1
+Hold repair after global routing             781      42,490    full_1
+Setup and slew repair after global routing   180      42,670    full_1
+Detailed routing                             0        42,670    full_1
+===========================================  =======  ========  ========
+
+The floorplan check counts 34,207 cells after placement in run full_1, the
+34,241 above less the tie cells, against 34,258 at the same depth in run
+place_2. Repair adds 6,603 cells (run full_1), of which 6,420 are hold
+buffers.
 
 3. Memories
 ===========
@@ -434,14 +463,18 @@ Channel at 230 um                       (230 - 8 x 16.72) / 4                   
 Macro area                              8 x 1,404.5 + 375.1                     11,611 um2
 Core area at 46%                        (11,611 + 5,900 estimated) / 0.46       38,000 um2
 Outline at 1.4:1                        (38,000 x 1.4) ^ 0.5 wide               230 x 165 um
-Flops at D = 3                          estimate, 1,058 per step of D           8,200
-Scan chain length                       8,200 / 8 (estimate)                    about 1,025
+Flops at D = 4                          synthesis, 1,094 per step of D          7,868
+                                        (runs place_1 and place_2)
+Scan chain length                       (7,868 - 6 synchronizer flops) / 8      982 to 983
+                                        (run full_1)
+Placed instances at D = 4               routed count, section 2.6 (run full_1)  42,670
 Egress credits for full rate            interface specification, section 5.3    L + 8
                                         (L: credit return latency)
 Egress credits, no results              interface specification, section 5.3    6
 Minimum ``rst_n`` low                   3 x 943 ps, clock running               2.83 ns
 Minimum ``ring_rst_n`` low              3 x 4.0 ns, clock running               12 ns
-Synthesized cell ceiling                twice the planned 48,000 instances      96,000
+Synthesized cell ceiling                twice the specification's estimate of   96,000
+                                        48,000 instances
 ======================================  ======================================  =============
 
 9. Sign-off

@@ -43,7 +43,7 @@ views are estimates.
 | Throughput | 2.0 cycles per packet | 2.000 | full_1 (bench workload) |
 | Latency, second beat in to first beat out | 10 cycles | 5 | full_1 (bench workload) |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 and 24 of 24 on the netlists; 100% and 100%; 30 of 30 and 18 of 20 | full_1 |
-| Placed instances (placed_cells) | about 48,000 | 42,670 at RMW_DEPTH 4, the largest accepted depth | full_1 |
+| Placed instances (placed_cells) | about 48,000 in the specification (an estimate), corrected in the plan to 42,670, the routed count at RMW_DEPTH 4, the largest accepted depth (run full_1) | 42,670 | full_1 |
 | Setup after placement | within 5% (-47 ps) | -14.6 ps | full_1 |
 | Setup, every mode and corner | 0 | -3.5 ps at SS in func (3 endpoints); +169 ps TT, +225 ps FF; shift passes | full_1 |
 | Hold, every mode and corner | 0 | +2.9 ps at FF, +12.0 TT, +21.2 SS | full_1 |
