@@ -36,6 +36,8 @@ four-state simulation      the credit count's reset removed; the            fail
                            ``out_data`` clear removed
 SLVT share                 the limit lowered to 10%                         fails
 clock report               the placed database before the tree              fails, 5,143 ps at SS
+clock report, clock pin    the routed database of full_1                    fails, 63.5 ps at FF on
+slew                                                                        ``u_result.out_last`` over 60 ps
 global-route gate          a copy of the log with an overflow of 5; the     fails, ``grt: overflow 5``; fails, names
                            clean log beside a non-empty congestion report   the report
 top layer of the GDS       a layout with V7 and M8 shapes                   fails, names both layers
