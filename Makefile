@@ -274,11 +274,13 @@ scan-flush: $(SCAN_ODB)
 	  | tee $(CHECKS)/scan_flush.log
 	@grep -qE '^8 passed, 0 failed' $(CHECKS)/scan_flush.log
 
-# Layout views and the SDC in one session, then each corner's SPEF and
-# Liberty model in a session of its own
+# Each mode's SDC and the layout views, then each corner's SPEF and Liberty
+# model, each in a session of its own. Every view is then read back by the
+# tool that takes it, and any failed check fails the target.
 VIEWS        := $(BUILD)/views
 VIEWS_ODB    ?= $(RESULTS)/6_final.odb
 VIEWS_GDS    ?= $(RESULTS)/6_final.gds
+VIEW_MODES   := func shift
 VIEW_CORNERS := ss:WC tt:TC ff:BC
 
 views: $(VIEWS_ODB) $(VIEWS_GDS)
@@ -286,18 +288,36 @@ views: $(VIEWS_ODB) $(VIEWS_GDS)
 	cp $(VIEWS_GDS) $(VIEWS)/agg_slice.gds
 	@orfs_value() { $(ORFS) print-$$1 | sed -n "s/^$$1: //p"; }; \
 	macro_libs="$$(orfs_value ADDITIONAL_LIBS)"; \
-	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(CURDIR)/$(FLOW_SDC) VIEWS_OUT=$(VIEWS) \
+	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS) \
 	  VIEWS_RCX_RULES="$$(orfs_value RCX_RULES)" VIEWS_PLATFORM_DIR=$(PLATFORM); \
-	for view in common $(VIEW_CORNERS); do \
-	  corner=$${view%:*}; \
-	  if [ $$view = common ]; then corner=; libs="$$(orfs_value WC_NLDM_LIB_FILES)"; \
-	  else libs="$$(orfs_value $${view#*:}_NLDM_LIB_FILES)"; fi; \
+	for view in $(VIEW_MODES) $(VIEW_CORNERS); do \
+	  if [ $${view#*:} = $$view ]; then mode=$$view; corner=; libs="$$(orfs_value WC_NLDM_LIB_FILES)"; \
+	  else mode=func; corner=$${view%:*}; libs="$$(orfs_value $${view#*:}_NLDM_LIB_FILES)"; fi; \
 	  echo "views: $$view"; \
-	  VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs $$macro_libs" \
-	    $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/$${corner:-common}.log 2>&1 \
-	    || { grep -E '^write_views|ERROR|^Error' $(VIEWS)/$${corner:-common}.log; exit 1; }; \
-	  grep '^write_views' $(VIEWS)/$${corner:-common}.log; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	  VIEWS_LIBS="$$libs $$macro_libs" \
+	    $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/$${corner:-$$mode}.log 2>&1 \
+	    || { grep -E '^write_views|ERROR|^Error' $(VIEWS)/$${corner:-$$mode}.log; exit 1; }; \
+	  grep '^write_views' $(VIEWS)/$${corner:-$$mode}.log; \
 	done
+	@orfs_value() { $(ORFS) print-$$1 | sed -n "s/^$$1: //p"; }; \
+	status=0; \
+	VIEWS_OUT=$(VIEWS) VIEWS_MODES="$(VIEW_MODES)" VIEWS_CORNERS="$(foreach view,$(VIEW_CORNERS),$(firstword $(subst :, ,$(view))))" \
+	VIEWS_TECH_LEF="$$(orfs_value TECH_LEF)" VIEWS_CELL_LEFS="$$(orfs_value SC_LEF) $$(orfs_value ADDITIONAL_LEFS)" \
+	VIEWS_LIBS="$$(orfs_value WC_NLDM_LIB_FILES) $$(orfs_value ADDITIONAL_LIBS)" \
+	  $(OPENROAD) scripts/check_views.tcl > $(VIEWS)/check_views.log 2>&1 || status=1; \
+	grep '^check_views' $(VIEWS)/check_views.log; \
+	grep -q '^check_views: [0-9]* checks in OpenROAD, 0 failed$$' $(VIEWS)/check_views.log || status=1; \
+	$${PYTHON_EXE:-python3} scripts/check_top_layer.py $(VIEWS)/agg_slice.gds $(KIT_DIR)/KLayout/asap7.lyt M7 \
+	  > $(VIEWS)/check_gds.log 2>&1; \
+	if grep -q '^check_top_layer: PASS agg_slice:' $(VIEWS)/check_gds.log; then \
+	  sed -n 's/^check_top_layer: PASS /check_views: gds PASS top cell /p' $(VIEWS)/check_gds.log; \
+	else sed -n -e 's/^check_top_layer: PASS \([^:]*\):.*/check_views: gds: top cell \1, not agg_slice/p' \
+	  -e 's/^check_top_layer: \([0-9].*\)/check_views: gds: \1/p' -e 's/^check_top_layer: FAIL /check_views: gds: /p' \
+	  $(VIEWS)/check_gds.log; \
+	  echo "check_views: gds FAIL, see $(VIEWS)/check_gds.log"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "check_views: FAIL"; exit 1; fi; \
+	echo "check_views: PASS"
 
 # Layout picture of the newest database for runs/
 PICTURE_ODB ?= $(RESULTS)/3_place.odb

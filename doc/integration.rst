@@ -268,37 +268,34 @@ full_1, estimate).
 ==================
 
 ``make views`` writes every view into ``build/views`` from the routed
-database of the run and its GDS. The layout views, the netlist and the SDC
-come from one OpenROAD session with the SS libraries. Each corner's SPEF and
-Liberty model comes from a session of its own, which reads only that
-corner's libraries and the FakeRAM views, so that every arc of the model is
-that corner's. The table lists the views, how each is made and what checks it
-after writing.
+database of the run and its GDS, and then reads each view back with the tool
+that takes it. Each mode's SDC comes from an OpenROAD session of its own with
+the SS libraries, and the functional-mode session also writes the abstract
+LEF and the netlist. Each corner's SPEF and Liberty model comes from a session
+of its own, which reads only that corner's libraries and the FakeRAM views, so
+that every arc of the model is that corner's. The table lists the views and
+how each is made.
 
-=============  ===========================  ==========================================  ======================================
-View           File                         Made by                                     Checked after writing
-=============  ===========================  ==========================================  ======================================
-GDS            ``agg_slice.gds``            copy of the flow's streamed layout, with    none in ``make views``. The same file
-                                            fill                                        passed the top-layer check, sign-off's
-                                                                                        LVS and its DRC on 79 of 391 windows
-                                                                                        (run full_1)
-Abstract LEF   ``agg_slice.lef``            ``write_abstract_lef                        searched for M8, M9, V7 and V8, and
-                                            -bloat_occupied_layers`` on the derived     fails on any. Not read back
-                                            seven-metal technology LEF
-Netlist        ``agg_slice.v``              ``write_verilog`` without fill, tap and     none
-                                            decap cells
-SDC            ``agg_slice.sdc``            functional-mode constraints read with       none
-                                            ``scan_mode`` and ``scan_en`` held at 0
-                                            and clocks propagated, written by
+=============  ===========================  ==============================================
+View           File                         Made by
+=============  ===========================  ==============================================
+GDS            ``agg_slice.gds``            copy of the flow's streamed layout, with fill
+Abstract LEF   ``agg_slice.lef``            ``write_abstract_lef -bloat_occupied_layers``
+                                            on the derived seven-metal technology LEF
+Netlist        ``agg_slice.v``              ``write_verilog`` without fill, tap and decap
+                                            cells
+SDC            ``agg_slice_func.sdc``       functional-mode constraints with ``scan_mode``
+                                            and ``scan_en`` held at 0, written by
                                             ``write_sdc``
-SPEF           ``agg_slice_ss.spef``,       ``extract_parasitics`` with the kit's       read back by ``read_spef`` in the
-               ``_tt``, ``_ff``             one set of extraction rules                 same session, after a test that it
-                                                                                        holds a net. The Liberty model is
-                                                                                        timed on it
-Liberty        ``agg_slice_ss.lib``,        ``write_timing_model`` on the SPEF, from    none
-               ``_tt``, ``_ff``             the functional-mode constraints with
+SDC            ``agg_slice_shift.sdc``      scan-shift constraints with ``scan_mode`` and
+                                            ``scan_en`` held at 1, written by
+                                            ``write_sdc``
+SPEF           ``agg_slice_ss.spef``,       ``extract_parasitics`` with the kit's one set
+               ``_tt``, ``_ff``             of extraction rules
+Liberty        ``agg_slice_ss.lib``,        ``write_timing_model`` on the SPEF, from the
+               ``_tt``, ``_ff``             functional-mode constraints with
                                             ``set_driving_cell`` skipped
-=============  ===========================  ==========================================  ======================================
+=============  ===========================  ==============================================
 
 The abstract LEF gives the outline, the 1,212 signal pins of section 2 and the
 supply pins of section 9. Its obstructions cover the whole outline on M1 to
@@ -308,17 +305,22 @@ full_1).
 The netlist holds the scan chains, the clock trees and the repair buffers,
 and the chain order and the inversion of each stage are read from it.
 
-The SDC is written as the tool reads the functional mode. Its port delays
-refer to the clock pin of one block register, chosen in the writing session
-as the register nearest the mean arrival
-(``u_rmw.u_acc[6].row_stage[1].row[101]$_DFF_P_/CLK`` in run full_1). That
-session holds no parasitics, so the choice differs from sign-off's, which is
-made at each corner with its parasitics. The pin lies inside the block, so the
-SDC serves timing of the block with its netlist and SPEF, and the chip times
-the block through the Liberty model.
+Each SDC is written as the tool reads its mode on the routed database, with
+the clocks propagated. Its port delays refer to the clock pin of one block
+register, chosen in the writing session as the register nearest the mean
+arrival. In run full_1 this is
+``u_rmw.u_acc[6].row_stage[1].row[101]$_DFF_P_/CLK`` in the functional mode
+and ``u_ring.access_data[9]$_DFFE_PP_/CLK`` in the shift mode, where the ring
+node is clocked by ``clk``. The writing sessions hold no parasitics, so the
+choice differs from sign-off's, which is made at each corner with its
+parasitics. The pin lies inside the block, so the SDC serves timing of the
+block with its netlist and SPEF, and the chip times the block through the
+Liberty model.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
-same parasitics and differ only in their date line (run full_1).
+same parasitics and differ only in their date line (run full_1). Each is read
+back in its writing session, after a test that it holds a net, and the
+Liberty model is timed on it.
 
 Each Liberty model is written from the functional mode. The SDC's two
 ``set_driving_cell`` commands are skipped, because ``write_timing_model`` would
@@ -328,7 +330,9 @@ requirements at the inputs are larger than sign-off's by the driver delay.
 The model's own SS session reports -22.8 ps of hold slack at ``in_data[324]``
 with ideal transitions, on a path that sign-off, with the BUFx2 driver,
 passes (run full_1). The chip must meet these requirements with its own
-drivers.
+drivers. ``write_timing_model`` gives VDD and VSS as plain input pins, so
+they are rewritten in each model as supply pins (``pg_pin``) at the corner's
+voltage, 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 Setup and hold at the inputs are given against the ``clk`` pin and include the
 insertion delay, up to 278.6 ps of setup and 187.9 ps of hold at SS (run
 full_1). The table gives the clock tree path arcs of the models of run
@@ -347,6 +351,56 @@ These arcs are taken with an ideal transition at the pin and no driver, so
 they are lower than the clock report's figures of section 3, which include a
 BUFx4 driving the pin (run full_1). The models are timed with the macros'
 typical-only views, so all their arcs are estimates.
+
+Every view is then read back in one OpenROAD session, and the GDS by KLayout.
+A read that gives any warning or error fails its view, and so does a view
+that is missing or cannot be read. Any failure fails ``make views``, which
+prints one line for each view. The table gives what each read must show.
+
+============  =================================  ================================================
+View          Read by                            Must show
+============  =================================  ================================================
+Abstract LEF  ``read_lef`` on the seven-metal    macro ``agg_slice`` of class BLOCK, a shape on
+              technology LEF alone, which drops  every pin, no pin or obstruction above M7, and
+              a layer above M7 with a warning    VDD and VSS as supply pins on M7 only
+Netlist       ``read_verilog`` and               top module ``agg_slice``, and the cell of
+              ``link_design`` on the cell and    every instance in the LEF and Liberty files
+              FakeRAM LEF and SS Liberty files
+SPEF          ``read_spef`` onto the linked      parasitics on every driver that has a load
+              netlist, each corner under its
+              own name
+SDC           ``read_sdc`` onto the linked       no object that matches nothing, and the
+              netlist, each mode into a mode of  clock ``clk``
+              its own
+Liberty       ``read_liberty`` after the         cell ``agg_slice`` with setup, hold,
+              netlist and the LEF                clock-to-output and clock tree path arcs of
+                                                 ``clk``
+GDS           KLayout, by the kit's layer map    the single top cell ``agg_slice``, and no shape
+                                                 above M7
+============  =================================  ================================================
+
+The ports of the abstract LEF, of the netlist's top module and of each
+Liberty model must then agree exactly, bit by bit, in name and direction. VDD
+and VSS are compared in the LEF and the models only, because the netlist is
+written without supply ports. The table gives the read-back of the views of
+run full_1.
+
+============  =========================================================================
+View          Result (run full_1)
+============  =========================================================================
+Abstract LEF  1,212 signal pins, 68 VDD and 70 VSS pins on M7, obstructions on M1 to M7
+Netlist       42,679 instances of 181 cells, 1,212 ports
+SPEF          no warning at any corner. 522 drivers have no parasitics and drive
+              nothing: the outputs of 475 dummy loads of the clock tree and 47 unused
+              inputs (``in_header[17]`` to ``in_header[63]``)
+SDC           no warning. Clocks ``clk`` and ``ring_clk`` in the functional mode,
+              ``clk`` in the shift mode
+Liberty       1,212 signal and 2 supply pins at each corner. Arcs of ``clk``: 541
+              setup, 540 hold, 553 clock-to-output, one minimum and one maximum clock
+              tree path
+Ports         1,212 signal ports agree in the LEF, the netlist and the three models
+GDS           top cell ``agg_slice``, 573 shapes on M7 and none on M8, M9, V7, V8 or V9
+============  =========================================================================
 
 11. Open items
 ==============

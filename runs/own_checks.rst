@@ -45,6 +45,21 @@ layout picture             a dump line of an unknown kind                   fail
 testbench                  saturation off; bypass off; ten single faults    fails: 4 runs; 9 runs; each its own case
                            of the revised specification
 protocol models            nine fault configurations                        each fails with its named message
+view read-back, LEF        a VDD segment of the abstract LEF moved to M8    fails, ODB-0176 on the undefined M8
+view read-back, netlist    one instance's cell renamed to one that no       fails, black box and ORD-2013; the SPEF
+                           library has                                      and SDC reads fail as not linked
+view read-back, SPEF       one name in the SS name map changed; one clock   fails, 100 unknown-net warnings; fails,
+                           net's parasitics cut from the FF SPEF            names the net and its driver
+view read-back, SDC        a port in the func SDC that does not exist       fails, STA-0366 port not found
+view read-back, Liberty    the TT model cut in half                         fails, syntax error and no cell
+view port agreement        a LEF pin removed; a port of the SS model        fails, names the pin missing in the LEF;
+                           renamed                                          fails, names both names. The rename also
+                                                                            fails the SS read (ORD-2002) and the FF
+                                                                            read, where OpenSTA compares corners
+view read-back, GDS        the top cell renamed                             fails, names the top cell agg_slice_old
+view writer, supply pins   a model whose VDD and VSS are already supply     fails, no plain input pin VDD
+                           pins
+view read-back, no file    the shift SDC missing                            fails, names the file
 =========================  ===============================================  ==========================================
 
 3. Not done

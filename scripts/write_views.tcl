@@ -4,7 +4,8 @@
 #
 #   VIEWS_ODB=6_final.odb VIEWS_SDC=constraints/func.sdc VIEWS_OUT=build/views \
 #   VIEWS_LIBS="..." VIEWS_RCX_RULES=rules VIEWS_PLATFORM_DIR=platform \
-#   [VIEWS_CORNER=ss|tt|ff] openroad -no_splash -exit scripts/write_views.tcl
+#   [VIEWS_MODE=func|shift] [VIEWS_CORNER=ss|tt|ff] \
+#   openroad -no_splash -exit scripts/write_views.tcl
 
 proc fail {message} {
   puts "write_views: FAIL: $message"
@@ -27,6 +28,10 @@ set out $::env(VIEWS_OUT)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
 if {$corner ni {"" ss tt ff}} {
   fail "unknown corner $corner"
+}
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+if {$mode ni {func shift} || ($corner ne "" && $mode ne "func")} {
+  fail "unknown mode $mode, or a timing model asked for outside the functional mode"
 }
 file mkdir $out
 set_thread_count 3
@@ -62,7 +67,7 @@ if {!$routed && !$estimate} {
 unset -nocomplain ::env(SCAN_INPUTS_FREE)
 
 # ------------------------------------------------------------------------------
-# Layout views and constraints
+# Constraints and layout views
 # ------------------------------------------------------------------------------
 
 if {$corner eq ""} {
@@ -70,8 +75,11 @@ if {$corner eq ""} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  write_sdc -no_timestamp $out/$design.sdc
-  puts "write_views: $out/$design.sdc"
+  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  puts "write_views: $out/${design}_$mode.sdc"
+  if {$mode ne "func"} {
+    exit 0
+  }
 
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   set lef [open $out/$design.lef]
@@ -162,5 +170,29 @@ if {$routed} {
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-puts "write_views: $out/${design}_$corner.lib"
+set liberty $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+
+# write_timing_model gives VDD and VSS as signal inputs. They are rewritten as
+# supply pins at the corner's voltage, so that the model has the same ports as
+# the abstract LEF.
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+if {![regexp -line {^([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;$} $text line indent voltage]} {
+  fail "$liberty has no nom_voltage"
+}
+set text [string map [list $line "$line\n${indent}voltage_map (VDD, $voltage);\n${indent}voltage_map (VSS, 0.0);"] $text]
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+  set pattern [format {\n([ \t]*)pin\("%s"\) \{\s*direction : input;\s*capacitance : 0\.0+;\s*\}} $pin]
+  if {![regexp $pattern $text group indent]} {
+    fail "$liberty has no plain input pin $pin to make a supply pin"
+  }
+  set supply [format "\n%spg_pin(\"%s\") {\n%s  pg_type : %s;\n%s  voltage_name : \"%s\";\n%s}" \
+                $indent $pin $indent $type $indent $pin $indent]
+  set text [string map [list $group $supply] $text]
+}
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel
+puts "write_views: $liberty, VDD at $voltage V"
