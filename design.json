@@ -38,9 +38,9 @@
       "+test=credits +seed=3",
       "+test=ring +seed=4",
       "+test=release +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=ring_reset +seed=7",
-      "+test=resets +seed=8",
+      "+test=core_reset,ring_reset,resets,handshake +seed=6",
+      "+test=ring_stall,handshake +seed=9 +period_ns=4.0",
+      "+test=random_start +seed=10 +verilator+rand+reset+2",
       "+test=random +seed=11",
       "+test=random +seed=12",
       "+test=counters"

@@ -340,6 +340,26 @@ or read, and repeats it until it comes back ACCEPTED. To read, it then polls
 until the poll comes back IDLE, and takes the data of that poll. Software
 never needs a fixed gap between frames.
 
+7.5 Core clock range
+--------------------
+
+The handshake fixes no ratio between the two clocks, so the core can run
+slower than specified, as at bring-up and in test. The slice works with a
+``clk`` period from 943 ps up to the ``ring_clk`` period of 4.0 ns.
+
+The slow end is set by an access that a ring reset abandons. Counting the
+first ring edge in reset as edge 0, the acknowledge of that access can still
+be high until the third ``clk`` edge after edge 0: one ``clk`` edge samples
+the fallen request, the next passes it through the request synchronizer, and
+the third clears the acknowledge. A ring reset of minimum length (section 9.3)
+holds the node in reset for at least two ring edges, so a frame sent right
+after it is decided at edge 4. The target decides it on the acknowledge
+sampled at edge 2 and takes the acknowledge sampled at edge 3 as the answer to
+the new access. A late acknowledge must therefore be low by edge 3, which
+holds while three ``clk`` cycles are no longer than three ``ring_clk`` cycles.
+With a slower core a late acknowledge can complete the new access, which
+software then takes as done although the core never applied it.
+
 8. Registers
 ============
 

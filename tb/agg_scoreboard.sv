@@ -210,6 +210,40 @@ package agg_scoreboard;
       return cycle <= release_until;
     endfunction
 
+    // A write whose access has returned to idle has landed in the slice,
+    // though its place among the packets is still open. A read taken after
+    // it may therefore show it. With a slow core the read can come before
+    // the write is resolved, and a core reset then drops the write.
+    function void collect_landed(agg_ref_state h);
+      bit [15:0] value;
+      bit        landed;
+      value  = '0;
+      landed = 1'b0;
+      if (read_address >= REG_JOB_BASE && read_address < REG_JOB_BASE + 8'(2 * JOBS))
+        value = h.job_register(read_address);
+      foreach (events[i])
+        if (events[i].state == EV_CLOSING && h.is_pending(events[i].e.id)) begin
+          reg_event_t e;
+          e = events[i].e;
+          if (h.is_counter(read_address) && e.kind == EV_CLEAR) begin
+            landed = 1'b1;
+            value  = '0;
+          end else if (read_address >= REG_JOB_BASE && int'(read_address - REG_JOB_BASE) / 2 == e.index) begin
+            if (read_address[0] && e.kind == EV_JOB_GROUP) begin
+              landed = 1'b1;
+              value  = e.value;
+            end else if (!read_address[0] && e.kind == EV_JOB_CONFIG) begin
+              landed      = 1'b1;
+              value       = '0;
+              value[0]    = e.value[0];
+              value[12:8] = e.value[12:8];
+            end
+          end
+        end
+      if (landed)
+        h.add_read_value(value);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Checks at an edge, on the values sampled just before it
     // ------------------------------------------------------------------------
@@ -360,8 +394,10 @@ package agg_scoreboard;
       foreach (histories[i]) begin
         histories[i].settle_credits(cycle);
         histories[i].record_history(cycle);
-        if (read_state == 2)
+        if (read_state == 2) begin
           histories[i].collect(read_address, release_open);
+          collect_landed(histories[i]);
+        end
       end
       for (int i = events.size() - 1; i >= 0; i--)
         if (events[i].finalize_at >= 0 && cycle >= events[i].finalize_at) begin
@@ -444,6 +480,7 @@ package agg_scoreboard;
             histories[i].read_values.delete();
             histories[i].collect_history(read_address, read_cycle - READ_LOOKBACK, release_possible());
             histories[i].collect(read_address, release_possible());
+            collect_landed(histories[i]);
           end
         end else if (read_state == 1) begin
           read_state = 0;

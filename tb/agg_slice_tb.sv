@@ -70,6 +70,7 @@ module agg_slice_tb;
   localparam int  GRANT_MARGIN    = 8;
   localparam int  NO_RESULT_GRANT = 6;
 
+  string  test_list;
   string  test_name;
   int     seed;
   real    period_ns;
@@ -2584,6 +2585,287 @@ module agg_slice_tb;
   endtask
 
   // ==========================================================================
+  // A reset in each cycle of the register handshake
+  // ==========================================================================
+  // The request of a frame queued just after a ring edge rises at the third
+  // ring edge after it. Each sweep moves the reset pin in steps shorter than
+  // either clock period, from before the frame arrives to past the end of the
+  // handshake, so that the synchronized reset meets every cycle of the access
+  // on both sides of the crossing. The frame is queued a few ring cycles
+  // after the sweep's reference edge, so that the pin can fall before it.
+  localparam int HANDSHAKE_STEPS = 40;
+
+  function automatic real request_rise_ns();
+    return 3.0 * RING_PERIOD_NS - DRIVE_NS;
+  endfunction
+
+  function automatic int sweep_lead(real pin_to_reset_ns);
+    return 3 + int'($ceil(pin_to_reset_ns / RING_PERIOD_NS));
+  endfunction
+
+  // from the reference edge, a pin whose reset reaches the logic two ring
+  // cycles before the request rises, then later in equal steps
+  function automatic real sweep_delay_ns(int step, real pin_to_reset_ns, real span_ns);
+    return real'(sweep_lead(pin_to_reset_ns)) * RING_PERIOD_NS + request_rise_ns() - pin_to_reset_ns
+           - 2.0 * RING_PERIOD_NS + span_ns * real'(step) / real'(HANDSHAKE_STEPS);
+  endfunction
+
+  task automatic send_access_after_lead(int lead, bit read, bit [7:0] address, bit [15:0] data, output int id);
+    wait_ring_cycles(lead);
+    if (read)
+      id = source.ring_send(4'd0, OP_READ, address, 16'h0000);
+    else
+      id = source.ring_send(4'd0, OP_WRITE, address, data);
+  endtask
+
+  task automatic core_reset_in_handshake(bit read);
+    bit [1:0]  status;
+    bit [15:0] data;
+    bit        lost;
+    bit [7:0]  address;
+    bit [15:0] value;
+    int        id;
+    int        kept;
+    int        cleared;
+    real       pin_to_reset;
+    real       span;
+
+    address      = REG_JOB_BASE + 8'd25;
+    pin_to_reset = 3.5 * clk_period_ns;
+    span         = 8.0 * RING_PERIOD_NS + 6.0 * clk_period_ns;
+    kept         = 0;
+    cleared      = 0;
+    for (int step = 0; step < HANDSHAKE_STEPS; step++) begin
+      value = 16'h5300 + 16'(step);
+      reg_write(address, value);
+      @(ring_cycle_done);
+      fork
+        send_access_after_lead(sweep_lead(pin_to_reset), read, address, 16'ha300 + 16'(step), id);
+        begin
+          #(sweep_delay_ns(step, pin_to_reset, span));
+          core_pin_safe();
+          rst_n = 1'b0;
+          #(3.0 * clk_period_ns);
+          core_pin_safe();
+          rst_n = 1'b1;
+        end
+      join
+      ring_wait(id, status, data, lost);
+      poll_idle(data);
+      wait_core_running();
+
+      // a read gives the value before the reset or the cleared one
+      if (read) begin
+        if (status == ST_ACCEPTED && data != value && data != 16'h0000)
+          fail($sformatf("read cut by a core reset at step %0d returned %h", step, data));
+      end
+      reg_read(address, data);
+      if (!read) begin
+        if (data == 16'ha300 + 16'(step))
+          kept++;
+        else if (data == 16'h0000)
+          cleared++;
+        else
+          fail($sformatf("write cut by a core reset at step %0d reads back %h", step, data));
+      end
+    end
+    if (!read) begin
+      $display("  write kept in %0d of %0d steps, cleared in %0d", kept, HANDSHAKE_STEPS, cleared);
+      if (kept == 0 || cleared == 0)
+        fail("the sweep did not reach both sides of the write");
+    end
+  endtask
+
+  task automatic ring_reset_in_handshake(bit read);
+    bit [1:0]  status;
+    bit [1:0]  next_status;
+    bit [15:0] data;
+    bit        lost;
+    bit [7:0]  address;
+    bit [7:0]  next_address;
+    bit [15:0] value;
+    bit [15:0] next_value;
+    int        id;
+    int        next_id;
+    int        applied;
+    int        abandoned;
+    real       pin_to_reset;
+    real       span;
+
+    address      = REG_JOB_BASE + 8'd27;
+    next_address = REG_JOB_BASE + 8'd29;
+    pin_to_reset = 3.5 * RING_PERIOD_NS;
+    span         = 10.0 * RING_PERIOD_NS + 4.0 * clk_period_ns;
+    applied      = 0;
+    abandoned    = 0;
+    for (int step = 0; step < HANDSHAKE_STEPS; step++) begin
+      value      = 16'h5400 + 16'(step);
+      next_value = 16'ha500 + 16'(step);
+      reg_write(address, value);
+      if (read)
+        reg_read(REG_INFO, data);
+      @(ring_cycle_done);
+      fork
+        send_access_after_lead(sweep_lead(pin_to_reset), read, address, 16'ha400 + 16'(step), id);
+        begin
+          #(sweep_delay_ns(step, pin_to_reset, span));
+          ring_reset_now(3);
+        end
+      join
+
+      // The next access comes in the first ring cycle after the reset. A late
+      // acknowledge of the cut access must not answer it.
+      wait_ring_cycles(2);
+      if (read)
+        next_id = source.ring_send(4'd0, OP_READ, REG_INFO, 16'h0000);
+      else
+        next_id = source.ring_send(4'd0, OP_WRITE, next_address, next_value);
+      ring_wait(id, status, data, lost);
+      ring_wait(next_id, next_status, data, lost);
+      wait_ring_running();
+
+      // the last read's data is gone unless the next read has replaced it
+      poll_idle(data);
+      if (read && next_status == ST_ACCEPTED) begin
+        if (data != {8'(EGRESS_CREDITS), 4'd0, 4'(rmw_depth)})
+          fail($sformatf("read after a ring reset at step %0d returned %h", step, data));
+      end else if (data != 16'h0000) begin
+        fail($sformatf("idle poll after a ring reset at step %0d returned %h", step, data));
+      end
+      if (!read) begin
+        if (next_status != ST_ACCEPTED)
+          reg_write(next_address, next_value);
+        reg_check(next_address, next_value);
+      end
+
+      reg_read(address, data);
+      if (!read) begin
+        if (data == 16'ha400 + 16'(step))
+          applied++;
+        else if (data == value)
+          abandoned++;
+        else
+          fail($sformatf("write cut by a ring reset at step %0d reads back %h", step, data));
+      end else if (data != value) begin
+        fail($sformatf("register %h reads %h after a read cut by a ring reset", address, data));
+      end
+    end
+    if (!read) begin
+      $display("  write applied in %0d of %0d steps, abandoned in %0d", applied, HANDSHAKE_STEPS, abandoned);
+      if (applied == 0 || abandoned == 0)
+        fail("the sweep did not reach both sides of the write");
+    end
+  endtask
+
+  task automatic run_handshake();
+    case_begin("core_reset_in_handshake_write");
+    core_reset_in_handshake(1'b0);
+    case_end();
+
+    case_begin("core_reset_in_handshake_read");
+    core_reset_in_handshake(1'b1);
+    case_end();
+
+    case_begin("ring_reset_in_handshake_write");
+    ring_reset_in_handshake(1'b0);
+    case_end();
+
+    case_begin("ring_reset_in_handshake_read");
+    ring_reset_in_handshake(1'b1);
+    case_end();
+  endtask
+
+  // ==========================================================================
+  // Release stall at the slow end of the core clock range
+  // ==========================================================================
+  // A ring reset abandons a release that the core has raised, while full-rate
+  // traffic keeps the release waiting for a free packet slot. The next
+  // release arrives in the first ring cycle after the reset. With the core
+  // clock near the ring clock it is captured while the first release still
+  // waits, and stalls behind it. The second release must land once, before
+  // the poll sees it done; the first may land once or not at all.
+  localparam int STALL_STEPS = 96;
+
+  task automatic run_ring_stall();
+    bit [1:0]  status;
+    bit [15:0] data;
+    bit        lost;
+    int        id;
+    int        next_id;
+    int        accepted;
+    real       delay;
+
+    source.clear_versions();
+    case_begin("release_stall");
+    set_job(0, 1'b1, 1, 16'h0a0a);
+    accepted = 0;
+    for (int step = 0; step < STALL_STEPS; step++) begin
+      for (int p = 0; p < 32; p++)
+        source.send_packet(0, 62 + p % 2, 1'b0, 0, source.make_payload(0));
+      wait_cycles(4 + step % 2);
+      @(ring_cycle_done);
+      id = source.ring_send(4'd0, OP_WRITE, REG_RELEASE, 16'd62);
+
+      // the pin falls from 2.5 ring cycles before the request to 4.5 after it
+      delay = request_rise_ns() - 2.5 * RING_PERIOD_NS + 7.0 * RING_PERIOD_NS * real'(step / 2) / real'(STALL_STEPS / 2);
+      #(delay);
+      ring_reset_now(3);
+      wait_ring_cycles(2);
+      next_id = source.ring_send(4'd0, OP_WRITE, REG_RELEASE, 16'd63);
+      ring_wait(id, status, data, lost);
+      ring_wait(next_id, status, data, lost);
+      if (status == ST_ACCEPTED)
+        accepted++;
+      else
+        release_slot(63);
+      poll_idle(data);
+
+      // packets after the poll see the second release
+      source.send_packet(0, 63, 1'b0, 0, source.make_payload(0));
+      source.send_packet(0, 63, 1'b1, 0, source.make_payload(0));
+      source.send_packet(0, 62, 1'b0, 0, source.make_payload(0));
+      wait_drain();
+    end
+    $display("  release after the reset accepted at once in %0d of %0d steps", accepted, STALL_STEPS);
+    if (accepted == 0)
+      fail("no release arrived in the first ring cycle after the reset");
+    read_counters();
+    case_end();
+  endtask
+
+  // ==========================================================================
+  // Power-up reset from a random state
+  // ==========================================================================
+  // The run sets every register and macro word to a random value at time 0
+  // (+verilator+rand+reset+2). Outputs are registers, so an all-zero start
+  // shows that the option was lost.
+  bit start_random;
+
+  task automatic run_random_start();
+    source.clear_versions();
+    case_begin("random_start");
+    if (!start_random)
+      fail("the slice did not start from a random state; the run needs +verilator+rand+reset+2");
+
+    // every register reads its reset value
+    reg_check(REG_STATUS, 16'(EGRESS_CREDITS));
+    for (int a = REG_PACKETS; a <= REG_UNICASTS; a++)
+      reg_check(8'(a), 16'h0000);
+    for (int a = 0; a < 32; a++)
+      reg_check(REG_JOB_BASE + 8'(a), 16'h0000);
+
+    // every copy is stale, so a packet of a one-worker job returns its own payload
+    set_job(0, 1'b1, 1, 16'h0a0a);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      source.send_packet(0, slot, 1'b0, 0, source.make_payload(0));
+      source.send_packet(0, slot, 1'b1, 0, source.make_payload(2));
+    end
+    wait_drain();
+    read_counters();
+    case_end();
+  endtask
+
+  // ==========================================================================
   // RMW_DEPTH as the slice reports it
   // ==========================================================================
   task automatic read_info();
@@ -2601,23 +2883,60 @@ module agg_slice_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":   run_workload();
-      "slots":      run_slots();
-      "ingress":    run_ingress();
-      "credits":    run_credits();
-      "ring":       run_ring();
-      "release":    run_release();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "resets":     run_resets();
-      "random":     run_random();
-      "counters":   run_counters();
+      "workload":     run_workload();
+      "slots":        run_slots();
+      "ingress":      run_ingress();
+      "credits":      run_credits();
+      "ring":         run_ring();
+      "release":      run_release();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "resets":       run_resets();
+      "random":       run_random();
+      "counters":     run_counters();
+      "handshake":    run_handshake();
+      "ring_stall":   run_ring_stall();
+      "random_start": run_random_start();
       default: begin
         case_begin("unknown");
         fail($sformatf("unknown test %s", test_name));
         case_end();
       end
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas. Each later test
+  // starts from both resets at their minimum length and takes the run's seed
+  // plus its place in the list, as it would in a run of its own.
+  task automatic run_tests();
+    string      names[$];
+    int         start;
+    agg_source  next;
+
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        tm_configure(3, 3, 0);
+        tm_hold_all     = 1'b0;
+        parser_withdraw = 1'b0;
+        both_reset_pulse(3, 3);
+        wait_core_running();
+        wait_ring_running();
+        wait_ring_cycles(2);
+        next            = new(seed + i);
+        next.next_frame = source.next_frame;
+        next.frames     = source.frames;
+        source          = next;
+      end
+      test_name = names[i];
+      run_test();
+    end
   endtask
 
   // ==========================================================================
@@ -2638,7 +2957,7 @@ module agg_slice_tb;
     scan_en    = 1'b0;
     scan_in    = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     source = new(seed);
@@ -2653,6 +2972,9 @@ module agg_slice_tb;
 
     scoreboard = new();
     init_state();
+
+    // the state that the slice starts from, seen at its register outputs
+    start_random = ring_out != 16'h0000 || out_data != '0 || out_desc != '0 || scan_out != 8'h00;
     clocks_ready = 1'b1;
 
     // both resets at their minimum length from power-up
@@ -2671,7 +2993,7 @@ module agg_slice_tb;
     wait_ring_cycles(2);
 
     read_info();
-    run_test();
+    run_tests();
 
     wait_cycles(20);
     finish_run();
@@ -2727,7 +3049,7 @@ module agg_slice_tb;
     foreach (failed_cases[i])
       failed = {failed, " ", failed_cases[i]};
     $display("SUMMARY test %s seed %0d: %0d checks, %0d cases, %0d ingress beats, %0d packets, %0d malformed, %0d results (%0d multicast, %0d unicast, %0d saturated), %0d ring frames (%0d accepted, %0d busy, %0d idle, %0d for other nodes), %0d histories at most, %0d errors",
-             test_name, seed, scoreboard.checks, cases_run, seen_beats_in, seen_packets, seen_malformed,
+             test_list, seed, scoreboard.checks, cases_run, seen_beats_in, seen_packets, seen_malformed,
              seen_results, seen_multicasts, seen_unicasts, seen_saturated, source.frames, seen_accepted,
              seen_busy, seen_idle, seen_no_target, scoreboard.max_histories, scoreboard.errors);
     if (failed_cases.size() > 0)
