@@ -95,7 +95,7 @@ STAGE_SCRIPTS_clock_tree := flow/pre_cts.tcl flow/scan_enable_tree.tcl flow/post
                             flow/stage_timing.tcl
 STAGE_SCRIPTS_routing    := flow/post_global_route.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_eco        := flow/eco.tcl flow/stage_timing.tcl
-STAGE_SCRIPTS_finishing  := flow/post_final_report.tcl flow/stage_timing.tcl
+STAGE_SCRIPTS_finishing  := flow/pre_final_report.tcl flow/post_final_report.tcl flow/stage_timing.tcl
 STAGE_SCRIPTS_extraction := flow/extract.tcl
 STAGE_SCRIPTS_judging    := scripts/clock_report.tcl
 

@@ -143,4 +143,5 @@ export ECO_SLEW_MARGIN        = 10
 # Finishing
 # ------------------------------------------------------------------------------
 
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/post_final_report.tcl

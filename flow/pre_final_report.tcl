@@ -1,0 +1,21 @@
+# ==============================================================================
+# pre_final_report.tcl    unique net names before the final database
+# ==============================================================================
+
+# The scan enable tree and the clock delay buffers give a buffer and its
+# output net one name. A SPEF reader then takes the net's internal nodes
+# (name:node) for pins of the cell and drops their parasitics (STA-1652), so
+# such a net is renamed before the final database and its SPEF are written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL"} {
+    utl::error FLW 993 "$new_name exists already"
+  }
+  $net rename $new_name
+  incr renamed
+}
+utl::info FLW 992 "$renamed nets named like a cell renamed"
