@@ -407,7 +407,15 @@ foreach inst [$block getInsts] {
     lappend far_pins [list $clock_pin $group $distance $x $y]
   }
 }
-set moved 0
+# A pin with no leaf nearer, such as u_result.out_last alone among gated
+# egress registers, gets a buffer of its own beside it when it is beyond the
+# cluster diameter. Far pins of one leaf within 20 um share that buffer.
+set buffer_limit  [expr {80 * $dbu}]
+set share_limit   [expr {20 * $dbu}]
+set far_master    [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_buffers   {}
+set moved    0
+set buffered 0
 foreach entry $far_pins {
   lassign $entry clock_pin group distance x y
   set best ""
@@ -423,9 +431,35 @@ foreach entry $far_pins {
     incr moved
     utl::info FLW 965 [format "%s moved from %.1f um to %.1f um of its leaf buffer" \
       [[$clock_pin getInst] getName] [expr {$distance / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
+  } elseif {$distance > $buffer_limit} {
+    set leaf [$clock_pin getNet]
+    set shared ""
+    foreach far $far_buffers {
+      lassign $far far_leaf far_net far_x far_y
+      if {$far_leaf eq $leaf && abs($x - $far_x) + abs($y - $far_y) <= $share_limit} {
+        set shared $far_net
+      }
+    }
+    if {$shared eq ""} {
+      set name clkfar_[llength $far_buffers]
+      set buffer [odb::dbInst_create $block $far_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set shared [odb::dbNet_create $block ${name}_net]
+      $shared setSigType CLOCK
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm Y] connect $shared
+      lappend far_buffers [list $leaf $shared $x $y]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $shared
+    incr buffered
+    utl::info FLW 964 [format "%s, %.1f um from its leaf buffer, driven by %s" \
+      [[$clock_pin getInst] getName] [expr {$distance / double($dbu)}] [[[$shared getFirstOutput] getInst] getName]]
   }
 }
-utl::info FLW 966 "[llength $far_pins] register clock pins over 50 um from their leaf buffer, $moved moved"
+utl::info FLW 966 "[llength $far_pins] register clock pins over 50 um from their leaf buffer, $moved moved,\
+  $buffered given a buffer of their own"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -504,7 +538,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       set buffer [odb::dbInst_create $block $delay_master $name]
       $buffer setLocation {*}[$gate getLocation]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       $input disconnect
       [$buffer findITerm A] connect $feed

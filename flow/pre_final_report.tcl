@@ -2,10 +2,10 @@
 # pre_final_report.tcl    unique net names before the final database
 # ==============================================================================
 
-# The scan enable tree and the clock delay buffers give a buffer and its
-# output net one name. A SPEF reader then takes the net's internal nodes
-# (name:node) for pins of the cell and drops their parasitics (STA-1652), so
-# such a net is renamed before the final database and its SPEF are written.
+# A net named like a cell breaks the SPEF: a reader takes the net's internal
+# nodes (name:node) for pins of the cell and drops their parasitics
+# (STA-1652). Such a net is renamed before the final database and its SPEF
+# are written.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -101,7 +101,7 @@ proc enable_level {block master level points size span} {
     set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_en_tree_${level}_$count]
+    set net [odb::dbNet_create $block scan_en_tree_${level}_${count}_net]
     [$buffer findITerm Y] connect $net
     foreach point $group {
       [lindex $point 2] connect $net
