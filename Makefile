@@ -337,9 +337,12 @@ model:
 
 # From a clean checkout to GDS, then every check of the sign-off command and
 # the project's own scripts; every step runs and any failure fails
+# SIGNOFF_FLAGS passes --record, for a run whose figures become the record
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@failed=0; \
-	signoff run signoff/agg_slice.toml --out build/signoff/agg_slice || failed=1; \
+	signoff run signoff/agg_slice.toml --out build/signoff/agg_slice $(SIGNOFF_FLAGS) || failed=1; \
 	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer views; do \
 	  $(MAKE) --no-print-directory $$target TRACK_ODB=$(RESULTS)/6_final.odb || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \
