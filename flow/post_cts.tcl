@@ -408,11 +408,14 @@ foreach inst [$block getInsts] {
   }
 }
 # A pin with no leaf nearer, such as u_result.out_last alone among gated
-# egress registers, gets a buffer of its own beside it when it is beyond the
-# cluster diameter. Far pins of one leaf within 20 um share that buffer.
+# egress registers, gets a buffer of its own when it is beyond the cluster
+# diameter. The buffer stands halfway along the wire, so that neither the
+# leaf net nor the pin carries the whole length: placed at the pin, it left
+# the leaf's other pins at 63.6 ps at FF. Far pins of one leaf within 20 um
+# share that buffer.
 set buffer_limit  [expr {80 * $dbu}]
 set share_limit   [expr {20 * $dbu}]
-set far_master    [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_master    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set far_buffers   {}
 set moved    0
 set buffered 0
@@ -443,7 +446,8 @@ foreach entry $far_pins {
     if {$shared eq ""} {
       set name clkfar_[llength $far_buffers]
       set buffer [odb::dbInst_create $block $far_master $name]
-      $buffer setLocation $x $y
+      lassign [box_center [[$leaf getFirstOutput] getBBox]] driver_x driver_y
+      $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
       $buffer setPlacementStatus PLACED
       set shared [odb::dbNet_create $block ${name}_net]
       $shared setSigType CLOCK
