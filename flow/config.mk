@@ -130,11 +130,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/post_global_route.tcl
 # ECO
 # ------------------------------------------------------------------------------
 
-# Repair on the routed database is off. With the slew repair's 14 buffers and
-# one threshold swap, detailed routing stopped on a pin without access
-# (DRT-1231) and, once the wires around it were removed, kept 515 markers
-# that it did not clear; the violations are left and listed instead.
-export ECO_REPAIR             = 0
+# Repair on the routed database, with the margins below; only the nets that
+# it changes are routed again (run eco_1)
+export ECO_REPAIR             = 1
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 5
 export ECO_SLEW_MARGIN        = 10

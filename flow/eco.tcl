@@ -45,7 +45,13 @@ proc worst_slacks {} {
 # ------------------------------------------------------------------------------
 
 # The routed database was extracted in a session of its own, because
-# extraction drops the router's patches from a database that is written later
+# extraction drops the router's patches from a database that is written later.
+# The placement estimate is set first, so that the nets that the repair
+# changes are estimated from their Steiner trees while every other net keeps
+# its extracted wires. Without it the resizer falls back to wire-load models
+# (EST-0027), that is to no wire at all, and its buffers failed slew and
+# setup once routed and extracted.
+estimate_parasitics -placement
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/5_route.spef
 }
@@ -184,61 +190,74 @@ if {!$repair_electrical && !$repair_setup && !$repair_hold} {
   utl::info FLW 981 "[llength $touched] nets routed again after the repair"
   global_route -end_incremental
 
-  # The router can stop on a pin next to a changed cell that has no access
-  # point left between the wires kept around it (DRT-1231), even on a net that
-  # was not touched. The wires of every net on that cell and its neighbours
-  # within 1.5 um are then removed and the routing is started again. Removing
-  # every wire instead left 515 markers that the router did not clear.
+  # The wires read back from the database were split where the full run's
+  # first routing pass had its worker edges, every seven routing cells from
+  # the grid origin, and a new session puts its first pass edges in the same
+  # places. Where such a split end lies on a pin whose access points are all
+  # across the edge, the near worker finds the pin without an access point
+  # and stops (DRT-1231). The routing grid is therefore moved by half a cell
+  # for this routing, and put back afterwards.
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  $grid resetGrid
+  $grid addGridPatternX [expr {[lindex $grid_x 0] + $step_x / 2}] [llength $grid_x] $step_x
+  $grid addGridPatternY [expr {[lindex $grid_y 0] + $step_y / 2}] [llength $grid_y] $step_y
+
+  # Read back from the database, the clock nets with a non-default rule are
+  # judged at the rule's double spacing also next to their pins, where the
+  # full run's router had narrowed them to the default rule. That gives
+  # hundreds of markers against the rails which the router does not clear
+  # while the rule holds. The rule is lifted from every such net that keeps
+  # its wires, and set again after routing.
+  set kept_rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [lsearch -exact $touched $net] < 0} {
+      lappend kept_rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # Detailed route, with the arguments of the flow's route stage
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1]
-  set reach [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-  set routed [expr {[llength $touched] == 0}]
-  for {set attempt 1} {!$routed && $attempt <= 4} {incr attempt} {
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1
+
+  # The router is called once. A call that follows a stopped one starts from
+  # the markers of the stopped pass, so a retry does not converge.
+  if {[llength $touched] > 0} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
-      set markers [regexp -all -inline {Number of violations = ([0-9]+)} $output]
-      if {[llength $markers] == 0} {
-        utl::error FLW 986 "no violation count in the router's output"
-      }
-      if {[lindex $markers end] != 0} {
-        utl::error FLW 987 "[lindex $markers end] routing violations left after the repair"
-      }
-      set routed 1
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    if {$failed} {
       utl::error FLW 988 "detailed routing after the repair stopped: $message"
     }
-    set cleared 0
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 989 "no cell for pin $pin"
-      }
-      set box [$inst getBBox]
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-            [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-          }
-        }
-      }
+    set markers [regexp -all -inline {Number of violations = ([0-9]+)} $output]
+    if {[llength $markers] == 0} {
+      utl::error FLW 986 "no violation count in the router's output"
     }
-    utl::warn FLW 984 "attempt $attempt: [expr {[llength $pins] / 2}] pins without access, wires of $cleared nets around them removed"
+    if {[lindex $markers end] != 0} {
+      utl::error FLW 987 "[lindex $markers end] routing violations left after the repair"
+    }
   }
-  if {!$routed} {
-    utl::error FLW 990 "detailed routing after the repair did not finish in four attempts"
+
+  # Grid and rules back
+  $grid resetGrid
+  $grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] $step_x
+  $grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] $step_y
+  foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
   }
 
   filler_placement $::env(FILL_CELLS)
