@@ -87,8 +87,11 @@ dict for {scene sides} $func_slacks {
     set repair_setup 1
   }
 }
+# Hold is repaired up to its margin. The shift mode takes its port budgets
+# from a reference register of its own, so a port path at +2.5 ps here was
+# 0.1 ps short in shift at FF in sign-off (run full_3).
 dict for {scene sides} $free_slacks {
-  if {[dict get $sides min] < 0} {
+  if {[dict get $sides min] < $hold_margin} {
     set repair_hold 1
   }
 }
