@@ -158,30 +158,33 @@ The specification estimates the block at about 48,000 placed instances. That
 estimate assumed about 8,200 flops at D = 3 and about 2,300 placed cells per
 step of D. The design holds 7,868 flops at D = 4 (run place_2), and no
 accepted depth reaches the estimate. The planned size is therefore the routed
-count at D = 4, 42,670 instances (run full_1). No logic is added to reach a
+count at D = 4, 39,034 instances (run full_3). No logic is added to reach a
 size.
 
 The count is sign-off's placed_cells: standard cells without taps, fill and
 macros, and with the 34 tie cells of the constant descriptor bits. The table
 derives it stage by stage from the flow's logs.
 
-===========================================  =======  ========  ========
-Stage                                        Added    Total     Run
-===========================================  =======  ========  ========
-Detailed placement (7,868 flops)             \-       34,241    full_1
-Clock tree (buffers, inverters and the       1,826    36,067    full_1
-split copies of three clock gates)
-Hold repair after the tree                   5,639    41,706    full_1
-Setup repair and taps after the tree, net    3        41,709    full_1
-Hold repair after global routing             781      42,490    full_1
-Setup and slew repair after global routing   180      42,670    full_1
-Detailed routing                             0        42,670    full_1
-===========================================  =======  ========  ========
+================================================  =======  ========  ========
+Stage                                             Added    Total     Run
+================================================  =======  ========  ========
+Detailed placement (7,868 flops)                  \-       34,678    full_3
+Scan enable tree built again and repaired         9        34,687    full_3
+Clock tree (buffers, inverters, the split copies  1,819    36,506    full_3
+of three clock gates and the branch taps)
+Gate balance and far clock pin buffers            31       36,537    full_3
+Hold repair after the tree                        2,174    38,711    full_3
+Setup and slew repair after the tree              35       38,746    full_3
+Slew and setup repair at global route             152      38,898    full_3
+Hold repair at global route                       136      39,034    full_3
+Detailed routing and repair on the routed         0        39,034    full_3
+database
+================================================  =======  ========  ========
 
-The floorplan check counts 34,207 cells after placement in run full_1, the
-34,241 above less the tie cells, against 34,258 at the same depth in run
-place_2. Repair adds 6,603 cells (run full_1), of which 6,420 are hold
-buffers.
+Repair adds 2,497 cells (run full_3), of which 2,310 are hold buffers. The
+first full run, full_1, routed 42,670 instances with 6,420 hold buffers,
+because its scan chains were stitched by location only and its gates were
+not balanced (runs full_1 and full_2).
 
 3. Memories
 ===========
@@ -276,7 +279,12 @@ Every register is scanned except the three flops of each reset synchronizer,
 whose first stage samples an asynchronous pin. In shift mode
 ``agg_clock_mux`` clocks the ring domain from ``clk``, so the eight chains
 shift on one clock without lockup latches. The chains are stitched by location
-after global placement and balanced within 10%. In the RTL ``scan_in`` is
+after global placement and balanced within 10%. Once the clock tree is built,
+each chain keeps its flops and is ordered again by clock leaf, so that
+neighbours in a chain share a leaf buffer and their shift paths need few hold
+buffers. ``scan_en`` is distributed by a tree of its own, built before the
+clock tree from groups of at most 24 pins within 30 um and regional levels
+above them. In the RTL ``scan_in`` is
 unused and ``scan_out`` is tied low, and stitching connects both. Datapath
 registers load every second cycle and are gated by ``agg_clock_gate`` (ICGx1,
 test enable on ``scan_en``). The platform's default don't-use list holds the
@@ -419,6 +427,16 @@ domain has a small tree of its own near the north pins. If the SDC limits the
 clock slew, the slew is measured at every pin of the tree at every corner and
 mode.
 
+The tree builder balances each clock gate's subtree on its own. After the
+tree, the root of the ungated registers is tapped where their mean meets the
+gated registers' mean, and each gate is then brought to the mean arrival of
+every register at FF: a late gate takes its clock from an
+earlier net of the gate tree, and an early one gets delay buffers ahead of
+its clock pin. A register clock pin more than 50 um from its leaf buffer moves
+to a nearer leaf of the same gate, or, beyond the 80 um cluster diameter with
+no leaf nearer, gets a buffer halfway along its wire. Sign-off limits the slew
+at register clock pins to 60 ps at TT.
+
 7. Derived metal stack
 ======================
 
@@ -467,7 +485,7 @@ Flops at D = 4                          synthesis, 1,094 per step of D          
                                         (runs place_1 and place_2)
 Scan chain length                       (7,868 - 6 synchronizer flops) / 8      982 to 983
                                         (run full_1)
-Placed instances at D = 4               routed count, section 2.6 (run full_1)  42,670
+Placed instances at D = 4               routed count, section 2.6 (run full_3)  39,034
 Egress credits for full rate            interface specification, section 5.3    L + 8
                                         (L: credit return latency)
 Egress credits, no results              interface specification, section 5.3    6
