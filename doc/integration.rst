@@ -73,19 +73,19 @@ ring_clk     chip ring clock, asynchronous to      4.0 ns      unused, may stop
 Both trees are built and routed inside the block, and the chip sees them as
 fixed insertion delays. The ``clk`` tree reaches 7,784 registers and the nine
 macro clock pins, and the ``ring_clk`` tree the 84 registers of the ring node
-(run full_1). The table gives the arrivals at the sinks after routing and
+(run full_3). The table gives the arrivals at the sinks after routing and
 extraction, measured from the pin with a BUFx4 driving it.
 
 ===================================  ===============  ======  ===============  ====================
-Figure (ps)                          SS               TT      FF               Source, run full_1
+Figure (ps)                          SS               TT      FF               Source, run full_3
 ===================================  ===============  ======  ===============  ====================
-``clk`` registers, latest            293.5            open    193.7            clock report
-``clk`` registers, mean              261.7            open    166.0            clock report
-``clk`` registers, skew              84.4             open    67.4             clock report
-``clk`` macro clock pins             163.4 to 183.1   open    94.6 to 110.7    clock report
-``clk`` registers, mean of early     239.9            182.9   152.4            sign-off
+``clk`` registers, latest            291.9            open    186.3            clock report
+``clk`` registers, mean              266.9            open    165.8            clock report
+``clk`` registers, skew              50.1             open    38.0             clock report
+``clk`` macro clock pins             159.4 to 175.3   open    92.9 to 105.0    clock report
+``clk`` registers, mean of early     245.1            185.0   152.7            sign-off
 and late
-``ring_clk`` registers, mean of      85.9             63.1    50.1             sign-off
+``ring_clk`` registers, mean of      85.7             63.0    50.1             sign-off
 early and late
 ===================================  ===============  ======  ===============  ====================
 
@@ -99,8 +99,8 @@ are measured from the register nearest it.
 The chip must therefore balance its tree so that the port registers of the
 parser and the traffic manager are clocked at the arrival at the block's
 ``clk`` pin plus this mean, at each corner. The port registers of the block
-are clocked within 45.3 ps of the mean at SS, against sign-off's limit of
-47.2 ps (run full_1). The hand-off Liberty models carry the insertion as
+are clocked within 45.2 ps of the mean at SS, against sign-off's limit of
+47.2 ps (run full_3). The hand-off Liberty models carry the insertion as
 clock tree path arcs (section 10), and give 8.0 fF on ``clk`` and 2.2 fF on
 ``ring_clk`` as pin loads at SS (run full_1).
 
@@ -405,32 +405,22 @@ GDS           top cell ``agg_slice``, 573 shapes on M7 and none on M8, M9, V7, V
 11. Open items
 ==============
 
-The block is not signed off. The following items are open after run full_1.
+The block signs off (run full_3). The following items stay open for chip
+integration.
 
-- Setup misses by 3.5 ps at SS in the functional mode on three add-cycle
-  endpoints of ``u_acc[1]`` (``row_stage[0].row[46]``, ``[47]`` and ``[50]``).
-  The paths are inside the block and no port budget is affected.
-- The scan enable pins of 39 egress registers are over the 0.32 ns slew limit
-  at SS (worst 0.355 ns, ``u_result.out_data[503]``), and 29 at TT and 36 at
-  FF, in both modes.
-- One clock pin (``u_result.out_last``) has 65.6 ps of slew at TT against
-  sign-off's 60 ps.
-- The repair stage on the routed database fixes the first two in the
-  database, but its detailed routing did not finish clean, so it is off and
-  the three misses stand.
-- The placed size is 42,670 instances against the specification's estimate of
-  48,000 (design plan, section 2.6).
-- The DRC deck of sign-off ran on 79 of the die's 391 windows.
-- Two control mutants of the ring handshake survive (18 of 20 caught, against
-  a bar of 14). No legal stimulus at the specified clocks reaches them.
-- The clock report has no typical corner, so the insertion delay and skew at
-  TT are open.
-- Of the hand-off views only the SPEF is read back after writing. Read-back
-  checks of the abstract LEF, the Liberty models, the netlist and the SDC are
-  open.
-- The views hold the functional mode only. A shift-mode SDC and a shift-mode
-  timing model are not written.
+- Hold at FF has +3.1 ps of margin in the block (run full_3). Flat timing at
+  a top has read hold 4 to 6 ps worse inside a block than alone, so the chip
+  must check hold across the ports flat or with the block's views.
+- The clock report reads SS and FF only, so the insertion delay and skew at
+  TT are given by sign-off's mean arrival alone.
+- The Liberty models are written for the functional mode. A shift-mode
+  timing model is not written, and the shift SDC is the hand-off for scan.
 - The hand-off SDC chooses its reference register without parasitics, unlike
-  sign-off.
+  sign-off, so its reference register can differ from sign-off's.
 - The Liberty timing, the macro margins, the macro power and the IR drop stay
   estimates until the FakeRAM views have timing and power for each corner.
+- The DRC deck of sign-off ran on 79 of the die's 391 windows.
+- Two control mutants of the ring handshake survive (18 of 20 caught, against
+  a bar of 14). They change only what the interface specification leaves
+  free (section 7.5).
+

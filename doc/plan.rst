@@ -158,7 +158,7 @@ The specification estimates the block at about 48,000 placed instances. That
 estimate assumed about 8,200 flops at D = 3 and about 2,300 placed cells per
 step of D. The design holds 7,868 flops at D = 4 (run place_2), and no
 accepted depth reaches the estimate. The planned size is therefore the routed
-count at D = 4, 39,034 instances (run full_3). No logic is added to reach a
+count at D = 4, 39,038 instances (run full_3). No logic is added to reach a
 size.
 
 The count is sign-off's placed_cells: standard cells without taps, fill and
@@ -177,11 +177,11 @@ Hold repair after the tree                        2,174    38,711    full_3
 Setup and slew repair after the tree              35       38,746    full_3
 Slew and setup repair at global route             152      38,898    full_3
 Hold repair at global route                       136      39,034    full_3
-Detailed routing and repair on the routed         0        39,034    full_3
-database
+Detailed routing                                  0        39,034    full_3
+Hold repair on the routed database                4        39,038    full_3
 ================================================  =======  ========  ========
 
-Repair adds 2,497 cells (run full_3), of which 2,310 are hold buffers. The
+Repair adds 2,501 cells (run full_3), of which 2,314 are hold buffers. The
 first full run, full_1, routed 42,670 instances with 6,420 hold buffers,
 because its scan chains were stitched by location only and its gates were
 not balanced (runs full_1 and full_2).
@@ -485,7 +485,7 @@ Flops at D = 4                          synthesis, 1,094 per step of D          
                                         (runs place_1 and place_2)
 Scan chain length                       (7,868 - 6 synchronizer flops) / 8      982 to 983
                                         (run full_1)
-Placed instances at D = 4               routed count, section 2.6 (run full_3)  39,034
+Placed instances at D = 4               routed count, section 2.6 (run full_3)  39,038
 Egress credits for full rate            interface specification, section 5.3    L + 8
                                         (L: credit return latency)
 Egress credits, no results              interface specification, section 5.3    6

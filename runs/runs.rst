@@ -7,9 +7,10 @@ agg_slice runs
 ==============
 
 The table lists every run that decided something, newest last. Timing is at
-SS in the flow's own reading, before extraction, except for full_1, whose
-figures are sign-off's in the functional mode after extraction. A dash marks a
-figure that the stage does not give.
+SS in the flow's own reading, before extraction, except for full_1, full_2
+and full_3, whose figures are sign-off's in the functional mode after
+extraction, and eco_1, whose figures come from the stage's own extraction.
+A dash marks a figure that the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 Run          Stage      WNS ps   TNS ps    Hold       Ovfl.  DRC    Core um2    Outcome
@@ -28,9 +29,18 @@ route_1      routing    -11.5    -270.2    +27.0 SS   0      \-     35,622      
 full_1       GDS and    -3.5     -7.3      +21.2 SS   0      0      35,622      routed clean; sign-off misses setup by
              sign-off                      +2.9 FF                              3.5 ps and slew on 40 pins; routed
                                                                                 repair off; RTL frozen
+eco_1        repair on  +3.5     0.0       +2.7 FF    \-     0      35,622      the repair stage on full_1's routed
+             routed db                                                          database routes clean: setup +3.5 ps,
+                                                                                39 slew pins to 0, 474 to 0 markers
+full_2       GDS and    +19.0    0.0       +0.2 FF    0      0      35,622      scan enable tree, gate balance, chain
+             sign-off                                                           reorder; sign-off misses one clock pin
+                                                                                (73.958 ps at TT, out_last)
+full_3       GDS and    +21.5    0.0       +3.1 FF    0      0      35,622      far clock pin buffered; hold missed by
+             sign-off                                                           0.1 ps in shift at FF, then repaired on
+                                                                                the routed database: SIGNOFF PASS
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a
 record of its own in this folder, under its name. ``signoff.csv`` holds the
-main figures of full_1 as ``signoff run signoff/agg_slice.toml --record``
+main figures of full_3 as ``signoff run signoff/agg_slice.toml --record``
 wrote them; sign-off's record check compares every later run with it.

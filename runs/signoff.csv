@@ -1,16 +1,16 @@
 name,figure,value
 agg_slice,bench_cycles_per_packet,2
 agg_slice,bench_latency_cycles,5
-agg_slice,cell_area_um2,6454.61
+agg_slice,cell_area_um2,6229.1
 agg_slice,core_area_um2,35621.8
 agg_slice,die_area_um2,37294.2
 agg_slice,excepted_endpoints,102
 agg_slice,exceptions,16
-agg_slice,hold_slack_ns,0.002891
+agg_slice,hold_slack_ns,0.003089
 agg_slice,max_delays_ns,0.943
 agg_slice,period_ns,0.943
-agg_slice,power_mw,41.7454
-agg_slice,setup_slack_ns,-0.003523
+agg_slice,power_mw,41.6881
+agg_slice,setup_slack_ns,0.021522
 agg_slice,synth_cells,33035
 agg_slice,timed_endpoints,35010
-agg_slice,wire_length_um,418069
+agg_slice,wire_length_um,425459

@@ -9,89 +9,82 @@ metal stack cut to M1 to M7, at 943 ps (1.06 GHz) at the SS corner, with nine
 FakeRAM macros, in SystemVerilog and OpenROAD-flow-scripts with the project's
 own Tcl hooks.
 
-![Routed layout, run full_1](runs/full_1.png)
+![Routed layout, run full_3](runs/full_3.png)
 
-The picture is the routed block of run full_1: the eight accumulator macros
+The picture is the routed block of run full_3: the eight accumulator macros
 stand along the south edge in four facing pairs, with the read-modify-write
 logic in the 22 um channels between them, and the bitmap macro stands in the
 north-west.
 
 ## Status
 
-The block is **not signed off**. The first full run (full_1) went from the
-floorplan to a routed GDS and through the whole sign-off run in both modes at
-SS, TT and FF. Function, equivalence, crossings, placement, routing, DRC, LVS,
-power and IR drop pass. Three misses are left, all in the layout: setup by
-3.5 ps at SS on three add-cycle endpoints, the slew on 39 scan enable pins,
-and the slew at one clock pin at TT. The repair stage on the routed database
-finds them, but its routing did not finish clean, so it is off and they stand
-in `signoff/pending`. The RTL is frozen (RMW_DEPTH 4).
+The block is **signed off**: the closing run full_3 went from an empty build
+folder to a routed GDS, and its whole sign-off run in both modes at SS, TT and
+FF ended in SIGNOFF PASS (28 checks passed, none open; runs/signoff.csv holds
+its figures). The project's own checks passed on the same final database.
+Setup meets at SS with +21.5 ps, hold with +3.1 ps at FF, and no pin is over
+a slew, load or clock slew limit. Release 1.0 is made from commit 835a6ca
+(runs/release_1_0.rst).
 
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
-of 46%.
+of 46%. The RTL is frozen (RMW_DEPTH 4).
 
 ## Targets against results
 
-The table gives each target of the specification against the latest measured
-figure, with the run that gave it. full_1 was made from the scripts of the
-commit that adds its record. Figures that rest on the typical-only FakeRAM
-views are estimates.
+The table gives each target of the specification against the figure of the
+closing run full_3, made from the scripts of commit 835a6ca (runs/full_3.rst).
+Figures that rest on the typical-only FakeRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2.0 cycles per packet | 2.000 | full_1 (bench workload) |
-| Latency, second beat in to first beat out | 10 cycles | 5 | full_1 (bench workload) |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 and 24 of 24 on the netlists; 100% and 100%; 30 of 30 and 18 of 20 | full_1 |
-| Placed instances (placed_cells) | about 48,000 in the specification (an estimate), corrected in the plan to 42,670, the routed count at RMW_DEPTH 4, the largest accepted depth (run full_1) | 42,670 | full_1 |
-| Setup after placement | within 5% (-47 ps) | -14.6 ps | full_1 |
-| Setup, every mode and corner | 0 | -3.5 ps at SS in func (3 endpoints); +169 ps TT, +225 ps FF; shift passes | full_1 |
-| Hold, every mode and corner | 0 | +2.9 ps at FF, +12.0 TT, +21.2 SS | full_1 |
-| Slew, capacitance, fanout | Liberty's limits | 39 scan enable pins over 0.32 ns at SS (worst 0.355 ns) | full_1 |
-| Clock slew | sign-off's 60 ps | one pin at 65.6 ps at TT | full_1 |
-| Clock insertion delay, macro pins included | 350 ps | 293.5 ps at SS, 193.7 ps at FF; skew 84.4 ps at SS | full_1 (routed) |
-| Macro clock lead for the macro hold, at FF | about 50 ps | 55.2 ps | full_1 (routed) |
-| Static IR drop | 3% per rail | 2.34% VDD, 1.72% VSS | full_1 (sign-off) |
-| Macro power in the IR run | 3 mW each accumulator macro, 1 mW state macro | 3.01 mW each, 2.99 mW | full_1 (sign-off) |
-| SLVT share | 35% | 12.9% | full_1 |
-| Starting utilization | 46% | 45.9% | full_1 |
-| Outline | about 1.4:1 | 1.40:1, core 223.24 x 159.57 um | full_1 |
-| Grid share of M6 and M7 tracks | 15% and 25% | 10.8% and 21.8% | place_2 |
-| Scan chains balanced | 8, within 10% | 8 chains of 982 to 983 | full_1 |
-| No shape above M7 | none | none in the GDS (573 shapes on M7) | full_1 |
-| Routing, DRC, LVS | none | 0, 0 judged markers, clean | full_1 |
+| Throughput | 2.0 cycles per packet | 2.000 | full_3 (bench workload) |
+| Latency, second beat in to first beat out | 10 cycles | 5 | full_3 (bench workload) |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12, and 24 of 24 on the netlists; 100% and 100%; 30 of 30 and 18 of 20 | full_3 |
+| Placed instances (placed_cells) | about 48,000 in the specification (an estimate), corrected in the plan to the routed count at RMW_DEPTH 4, the largest accepted depth | 39,038 (plan, section 2.6) | full_3 |
+| Setup after placement | within 5% (-47 ps) | -16.1 ps | full_3 |
+| Setup, every mode and corner | 0 | +21.5 ps at SS, +145.1 TT, +200.9 FF in func; +891.4 ps at SS in shift | full_3 |
+| Hold, every mode and corner | 0 | +3.1 ps at FF in shift, +3.4 in func; +12.3 TT, +18.0 SS | full_3 |
+| Slew, capacitance, fanout | Liberty's limits | none over (13 of 13 items) | full_3 |
+| Clock slew at register clock pins | sign-off's 60 ps at TT | 39.2 ps worst at TT (full_1: 65.6 ps on u_result.out_last) | full_3 |
+| Clock insertion delay, macro pins included | 350 ps | 291.9 ps at SS, 186.3 ps at FF | full_3 (routed) |
+| Register skew, without the macro lead | none set | 50.1 ps at SS, 38.0 ps at FF (full_1: 84.4 and 67.4) | full_3 (routed) |
+| Macro clock lead for the macro hold, at FF | about 50 ps | 60.8 ps | full_3 (routed) |
+| Static IR drop | 3% per rail | 2.30% VDD, 1.73% VSS | full_3 (sign-off) |
+| Macro power in the IR run | 3 mW each accumulator macro, 1 mW state macro | 3.01 to 3.02 mW each, 2.99 mW | full_3 (sign-off) |
+| SLVT share | 35% | 14.5% | full_3 |
+| Starting utilization | 46% | 45.9% | full_1 (same floorplan) |
+| Outline | about 1.4:1 | 1.40:1, core 223.24 x 159.57 um, die 37,294 um2 (goal 37,300) | full_3 |
+| Grid share of M6 and M7 tracks | 15% and 25% | 10.8% and 21.8% | full_3 (final database) |
+| Scan chains balanced | 8, within 10% | 8 chains of 982 to 983, flush passed | full_3 (final database) |
+| Hold buffers | none set | 2,314, 426 of them last before a scan input (full_1: 6,420 and 3,790) | full_3 |
+| No shape above M7 | none | none in the GDS (601 shapes on M7) | full_3 |
+| Routing, DRC, LVS | none | 0, 0 judged markers, clean | full_3 |
 
 ## Open items
 
-Every open sign-off item stands in `signoff/pending`. In short:
+Nothing stands in `signoff/pending`. These weaknesses remain:
 
-- Setup misses by 3.5 ps at SS on three endpoints of one channel's add cycle,
-  39 scan enable pins of the egress registers are over the slew limit, and
-  one clock pin is 5.6 ps over sign-off's clock slew at TT. The repair stage
-  on the routed database (`ECO_REPAIR`) fixes the first two in the database,
-  but its detailed routing stopped with DRT-1231 and, once the wires around
-  the pin were removed, kept 515 markers (run full_1). It is off until it
-  routes clean.
-- Hold repair after the tree adds 5,639 buffers, 3,677 of them last before a
-  scan input.
-- Two control mutants survive in the ring handshake (90, the request term of
-  a stalled release, and 98, the capture enable of the access registers).
-  Both act only while a release is still waiting in the core when the next
-  access is captured. At the specified clocks a release waits at most 8 core
-  cycles, and the next access after a ring reset comes at least 21 cycles
-  later, so no legal stimulus reaches them; the bench case
-  `release_cut_at_each_offset` sweeps a ring reset across a release at 50
-  offsets, which is the closest legal timing. The stall logic is margin for
-  a core clock slower than specified (it acts from about 3.3 ns). Both stay
-  listed as weaknesses, 18 of 20 control mutants against a bar of 14.
-- The placed size is 42,670 instances against the planned 48,000, because the
-  RTL holds fewer flops than the plan estimated (7,868 against 8,200) and
-  RMW_DEPTH is already at its largest setting.
+- Two control mutants of the ring handshake survive (90, the request term of
+  a stalled release, and 98, the capture enable of the access registers), 18
+  of 20 against a bar of 14. The bench case `release_stall` runs the core at
+  4.0 ns, the slow end of the supported clock range (interface specification,
+  section 7.5), and reaches the stall, but both mutants only change what the
+  specification leaves free: when a stalled release lands, and the access
+  registers while an abandoned access is still open. No check at the ports
+  can tell them apart inside the supported range.
 - The DRC deck of sign-off ran on 79 of the die's 391 windows.
+- The clock report reads SS and FF only, so the insertion delay and skew at
+  TT come from sign-off's mean arrival alone.
+- The macro timing, the macro power and the IR drop are estimates, because the
+  FakeRAM views are typical only.
+- The hold margin is small: +3.1 ps at FF after the repair on the routed
+  database, which brings hold to the stage's 5 ps margin in its own reading.
 
 The design has one level, so no flat timing script is needed. The SDC sets no
 limit on clock-path slew, so no clock slew script of the project's own is
-needed; sign-off's own clock slew check stands.
+needed; sign-off's own clock slew check stands, and the clock report gives
+the worst clock pin slew at SS and FF.
 
 ## Tools
 
@@ -111,7 +104,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views |
-| `make views` | GDS, abstract LEF, SDC, netlist, and SPEF and Liberty model for SS, TT and FF, under `build/views` |
+| `make views` | GDS, abstract LEF, SDC of both modes, netlist, and SPEF and Liberty model for SS, TT and FF, under `build/views`, each read back by the tool that takes it |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
