@@ -49,7 +49,7 @@ Figures that rest on the typical-only FakeRAM views are estimates.
 | Clock slew at register clock pins | sign-off's 60 ps at TT | 39.2 ps worst at TT (full_1: 65.6 ps on u_result.out_last) | full_3 |
 | Clock insertion delay, macro pins included | 350 ps | 291.9 ps at SS, 186.3 ps at FF | full_3 (routed) |
 | Register skew, without the macro lead | none set | 50.1 ps at SS, 38.0 ps at FF (full_1: 84.4 and 67.4) | full_3 (routed) |
-| Macro clock lead for the macro hold, at FF | about 50 ps | 60.8 ps | full_3 (routed) |
+| Macro clock lead for the macro hold, at FF | about 50 ps | 60.9 ps | full_3 (routed) |
 | Static IR drop | 3% per rail | 2.30% VDD, 1.73% VSS | full_3 (sign-off) |
 | Macro power in the IR run | 3 mW each accumulator macro, 1 mW state macro | 3.01 to 3.02 mW each, 2.99 mW | full_3 (sign-off) |
 | SLVT share | 35% | 14.5% | full_3 |
@@ -103,7 +103,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, then the flow through placement, its log, floorplan and track-share checks, and the early sign-off run |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
-| `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views |
+| `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
 | `make views` | GDS, abstract LEF, SDC of both modes, netlist, and SPEF and Liberty model for SS, TT and FF, under `build/views`, each read back by the tool that takes it |
 | `make model` | the protocol models, outside CI |
 
