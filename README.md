@@ -100,7 +100,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (22 minutes on a fresh clone) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (16 minutes on a fresh clone of an idle machine) |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
