@@ -114,7 +114,7 @@ A first beat with ``in_last`` high is a one-beat packet. A second beat with
 ``in_last`` low starts an overlong packet, and every following beat up to and
 including the next beat with ``in_last`` high belongs to it. ``in_ready`` stays
 high for those beats. A malformed packet is dropped, its two credits are freed,
-and ERRORS counts it once. It changes no slot.
+and ERRORS and MALFORMED each count it once. It changes no slot.
 
 4. Slot rules
 =============
@@ -369,7 +369,8 @@ software then takes as done although the core never applied it.
 Registers are 16 bits wide at 8-bit addresses. Unmapped addresses read zero and
 ignore writes. Counters count up, stop at 16'hFFFF and are cleared by CONTROL
 bit 0. A clear and an event in the same cycle leave the counter at zero. Two
-errors in one cycle count two. The table gives the map.
+errors in one cycle count two in ERRORS. The table gives the map of release
+1.1.
 
 =========  ==========  ======  =====================================================
 Address    Name        Access  Fields
@@ -384,11 +385,19 @@ Address    Name        Access  Fields
 0x06       DUPLICATES  RO      packets dropped as duplicates
 0x07       MULTICASTS  RO      multicast results
 0x08       UNICASTS    RO      unicast results
+0x09       MALFORMED   RO      malformed packets (section 3.4)
 0x40+2j    JOB_CONFIG  RW      job j: 0 enable, 12:8 workers minus one (n - 1)
 0x41+2j    JOB_GROUP   RW      job j: 15:0 multicast group
 =========  ==========  ======  =====================================================
 
 Bits not listed read zero. A core reset clears the job table and the counters.
+
+ERRORS counts malformed packets together with the packets that rows 1 and 5
+of the slot rules drop (section 4.1). MALFORMED counts malformed packets only,
+so software can tell a parser fault from a job set-up fault. Both count a
+malformed packet in the same cycle: a one-beat packet at the edge after its
+beat is accepted, and an overlong packet at the edge after its second beat is
+accepted. Two malformed packets can therefore be counted in consecutive cycles.
 
 8.2 Software rules
 ------------------
@@ -548,3 +557,18 @@ egress timing, malformed packets, resets and the ring. The message model covers
 one slot and one job and handles each packet at once. Two slots are checked
 only at RMW_DEPTH 2, and the RMW_DEPTH 4 and two-slot runs use one payload tag,
 so two rows with the same B and C could be confused there without being seen.
+
+13. Change history
+==================
+
+The table lists the releases of this specification.
+
+=======  ==================================================================
+Release  Change
+=======  ==================================================================
+1.0      first release
+1.1      register MALFORMED at address 0x09 (section 8.1), which counts
+         malformed packets alone; in release 1.0 address 0x09 is unmapped
+         and reads zero. Ports, memories, clocks and every other register
+         are unchanged.
+=======  ==================================================================

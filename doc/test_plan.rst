@@ -53,8 +53,57 @@ Plusargs                                                    clk (ns)  Covers
 ``+test=random +seed=11``                                   0.943     random traffic, accesses and resets
 ``+test=random +seed=12``                                   0.943     random traffic, accesses and resets
 ``+test=counters``                                          0.943     counter limits, two errors in one cycle,
-                                                                      clear with events
+                                                                      clear with events, MALFORMED (section 2.1)
 ==========================================================  ========  ============================================
+
+2.1 Cases of release 1.1
+------------------------
+
+Release 1.1 adds the register MALFORMED at address 0x09 (interface
+specification, section 8.1). The model counts a malformed packet in ERRORS and
+in MALFORMED at the edge after the beat that makes it malformed. A register
+write lands at an edge, and two counts at one edge are cleared together or not
+at all. Each read of MALFORMED is checked against the model, and the reads of
+all the counters include it. The table lists the cases that release 1.1 adds
+or extends. No run is added.
+
+=========================  ========  ===========================================================
+Case                       Test      Covers
+=========================  ========  ===========================================================
+register_map               ring      MALFORMED reads zero after reset and ignores a write. With
+                                     MALFORMED at two, the unmapped addresses one bit away from
+                                     0x09 and 0x0A, 0x0F, 0x10, 0x3F, 0x60, 0x80 and 0xFF read
+                                     zero.
+malformed                  ingress   MALFORMED beside ERRORS for one-beat and overlong packets
+orphan_second_beat         ingress   MALFORMED reads one after a core reset and the
+                                     orphan beat
+counter_limit              ingress   MALFORMED stops at 16'hFFFF together with ERRORS
+two_errors_one_cycle       counters  MALFORMED counts the 24 malformed packets and none of the
+                                     rule errors
+clear_with_events          counters  MALFORMED equals ERRORS after a clear among one-beat packets
+                                     on every cycle
+errors_not_malformed       counters  a disabled job, a worker at or above n and a newcomer to a
+                                     complete copy count in ERRORS alone
+malformed_back_to_back     counters  two one-beat packets on consecutive cycles, a one-beat
+                                     packet right after an overlong packet's end and an overlong
+                                     packet right after a one-beat one, each counted once
+clear_meets_malformed      counters  a clear swept one cycle at a time across three one-beat
+                                     packets on consecutive cycles, which must leave none, some
+                                     and all of them, with ERRORS equal to MALFORMED
+clear_with_rule_errors     counters  a clear among rule errors and malformed packets counted at
+                                     one edge, with ERRORS equal to PACKETS plus MALFORMED
+malformed_limit            counters  MALFORMED at 16'hFFFE, then 16'hFFFF, and still 16'hFFFF
+                                     after three more malformed packets and a rule error
+random                     random    reads of addresses 0x00 to 0x09 among random traffic,
+                                     malformed packets and resets
+=========================  ========  ===========================================================
+
+The sweep of clear_meets_malformed needs a result of one or two packets left.
+Such a result means that the clear landed in the cycle of a count, which must
+then be lost in both counters. Only two one-beat packets are counted in
+consecutive cycles. An overlong packet has at least three beats and is counted
+after its second, so a one-beat packet right after its end is counted two
+cycles later.
 
 3. Reset cases
 ==============
@@ -87,6 +136,20 @@ Both in each cycle of the handshake                 both_in_access              
                                                     release_cut_at_each_offset
 ``ring_rst_n`` across a release, next one stalled   release_stall, at 4.0 ns                          ring_stall
 ==================================================  ================================================  ============
+
+In release 1.1 the counter reads of these cases include MALFORMED. The mixed
+traffic of the reset cases carries a one-beat packet after each 16th packet and
+an overlong packet after each 32nd, which keeps MALFORMED above zero when a
+reset arrives.
+A core reset must clear it in core_mid_traffic, reset_mid_beat,
+core_minimum_length, both_minimum_length and both_in_order, which read the
+counters after the reset, and in orphan_second_beat, which reads it as one.
+A ring reset alone must leave it in ring_mid_traffic, and the count left there
+is read again after the ring resets of release_after_abandoned_release,
+release_cut_at_each_offset and ring_minimum_length. random_start reads it as
+zero after the power-up reset from a random state. beat_after_core_reset and
+release_stall read it as well, but it is already zero when their resets
+arrive. The remaining cases read no counter.
 
 The handshake sweeps step the reset pin in 40 steps, each shorter than either
 clock period, from a reset that reaches the logic two ring cycles before the
