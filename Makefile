@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 OPENROAD = openroad -no_splash -exit
 
-.PHONY: ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
+.PHONY: eco-src eco-synth eco eco-final eco-gds eco-nets views-1.1 signoff-1.1 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
         check-floorplan track-share ir-estimate clock-report check-top-layer early clean-flow \
         four-state slvt-share scan-flush views picture model signoff FORCE
 all: place
@@ -257,9 +257,12 @@ ci-flow:
 # Project checks and hand-off views
 # ------------------------------------------------------------------------------
 
+FOUR_STATE_OUT ?= $(BUILD)/four_state
+FOUR_STATE_RTL ?= $(CURDIR)/rtl
 four-state:
 	@mkdir -p $(CHECKS)
-	FOUR_STATE_OUT=$(BUILD)/four_state scripts/four_state_sim.sh 2>&1 | tee $(CHECKS)/four_state_sim.log
+	FOUR_STATE_OUT=$(FOUR_STATE_OUT) FOUR_STATE_RTL=$(FOUR_STATE_RTL) scripts/four_state_sim.sh 2>&1 \
+	  | tee $(CHECKS)/four_state_sim.log
 
 SLVT_ODB ?= $(RESULTS)/6_final.odb
 slvt-share: $(SLVT_ODB)
@@ -268,16 +271,17 @@ slvt-share: $(SLVT_ODB)
 	@grep -q '^slvt_share: PASS' $(CHECKS)/slvt_share.log
 
 SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_OUT ?= $(BUILD)/scan_flush
 scan-flush: $(SCAN_ODB)
 	@mkdir -p $(CHECKS)
-	SCAN_FLUSH_ODB=$(SCAN_ODB) SCAN_FLUSH_OUT=$(BUILD)/scan_flush $(OPENROAD) scripts/scan_flush.tcl 2>&1 \
+	SCAN_FLUSH_ODB=$(SCAN_ODB) SCAN_FLUSH_OUT=$(SCAN_OUT) $(OPENROAD) scripts/scan_flush.tcl 2>&1 \
 	  | tee $(CHECKS)/scan_flush.log
 	@grep -qE '^8 passed, 0 failed' $(CHECKS)/scan_flush.log
 
 # Each mode's SDC and the layout views, then each corner's SPEF and Liberty
 # model, each in a session of its own. Every view is then read back by the
 # tool that takes it, and any failed check fails the target.
-VIEWS        := $(BUILD)/views
+VIEWS        ?= $(BUILD)/views
 VIEWS_ODB    ?= $(RESULTS)/6_final.odb
 VIEWS_GDS    ?= $(RESULTS)/6_final.gds
 VIEW_MODES   := func shift
@@ -349,6 +353,109 @@ signoff: gds
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Release 1.1: the MALFORMED counter, by a functional ECO on release 1.0
+# ------------------------------------------------------------------------------
+
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# The RTL and bench of 1.1 are the committed ones with the patches applied.
+# The copy is rewritten only where its content changes.
+eco-src:
+	@rm -rf $(ECO)/src.new
+	@mkdir -p $(ECO)/src.new $(ECO_SRC)
+	@cp -r rtl tb $(ECO)/src.new/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src.new < $$patch || exit 1; done
+	@rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO)/src.new
+
+ECO_FLOW    := $(ECO)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/agg_slice/base
+ECO_LOGS    := $(ECO_FLOW)/logs/asap7/agg_slice/base
+ECO_REPORTS := $(ECO_FLOW)/reports/asap7/agg_slice/base
+ECO_STAMPS  := $(ECO_FLOW)/stamps
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+# Margins of the repair on the changed nets, in ps. New nets are timed from
+# their placement estimate, so setup keeps a margin for routing.
+ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=20
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW) DONT_USE_CELLS='$(DONT_USE)' \
+           VERILOG_FILES='$(ECO_RTL)' $(ECO_SETTINGS)
+
+$(ECO_STAMPS)/synthesis.scripts: eco-src
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL) $(FLOW_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/eco.scripts: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum eco/functional_eco.tcl eco/netlist_patch.tcl flow/stage_timing.tcl flow/scan_stitch.tcl; \
+	   echo '$(ECO_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the 1.1 RTL with the settings of release 1.0
+eco-synth: $(ECO_RESULTS)/1_synth.odb
+
+$(ECO_RESULTS)/1_synth.odb: $(STACK_STAMP) $(STAMPS)/synthesis.settings $(ECO_STAMPS)/synthesis.scripts
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	@grep -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$' $(REPORTS)/synth_stat.txt $(ECO_REPORTS)/synth_stat.txt
+
+# The ECO starts from release 1.0's final database and its extraction, as
+# make gds builds them
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb $(ECO_STAMPS)/eco.scripts
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@grep -q '^eco: written' $(ECO_LOGS)/6_0_eco.log
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/finishing.settings $(STAMPS)/finishing.scripts
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory check-top-layer FLOW_WORK=$(ECO_FLOW)
+
+# Nets whose wires differ from release 1.0's, by the final DEFs
+eco-nets: $(ECO_RESULTS)/6_final.odb
+	tclsh eco/rerouted_nets.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(ECO_REPORTS)/eco_nets.rpt $(ECO_REPORTS)/eco_rerouted.rpt
+
+# The views of 1.1, read back like those of 1.0, and their ports against
+# release 1.0's abstract
+ECO_VIEWS := $(ECO)/views
+views-1.1: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_FLOW) VIEWS=$(ECO_VIEWS)
+	@test -s $(VIEWS)/agg_slice.lef || { echo "views-1.1: no release 1.0 abstract in $(VIEWS)"; exit 1; }
+	@pins() { awk '/^ *PIN /{ on = 1 } on { print } /^ *END /{ if (on && $$2 == name) on = 0 } /^ *PIN /{ name = $$2 }' $$1; }; \
+	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(ECO_VIEWS)/agg_slice.lef); then \
+	  echo "views-1.1: $$(pins $(ECO_VIEWS)/agg_slice.lef | grep -c '^ *PIN ') pins equal to release 1.0's"; \
+	else echo "views-1.1: pins differ from release 1.0's"; exit 1; fi
+
+# Every check of the sign-off command on the ECO database, then the
+# project's own checks on it
+signoff-1.1: eco-gds eco-nets
+	@failed=0; \
+	signoff run signoff/agg_slice_1_1.toml --out build/signoff/agg_slice-1.1 $(SIGNOFF_FLAGS) || failed=1; \
+	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer; do \
+	  $(MAKE) --no-print-directory $$target FLOW_WORK=$(ECO_FLOW) TRACK_ODB=$(ECO_RESULTS)/6_final.odb \
+	    FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_OUT=$(ECO)/four_state SCAN_OUT=$(ECO)/scan_flush \
+	    || { echo "signoff-1.1: $$target failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory views-1.1 || { echo "signoff-1.1: views-1.1 failed"; failed=1; }; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -362,9 +469,12 @@ CI_CHECKS_PIN := $(if $(CI_FLOW_PIN),taskset -c 8-$(shell expr $(CI_CORES) - 1))
 
 ci:
 	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory eco-src
 	@start=$$(date +%s); \
 	$(CI_CHECKS_PIN) signoff run signoff/agg_slice.toml --only $(CI_CHECKS) --out build/signoff/ci \
 	  > build/signoff/ci.log 2>&1 & checks=$$!; \
+	$(CI_CHECKS_PIN) signoff run signoff/agg_slice_1_1.toml --only $(CI_CHECKS) --out build/signoff/ci_1_1 \
+	  > build/signoff/ci_1_1.log 2>&1 & checks_1_1=$$!; \
 	passed=0; failed=0; \
 	for target in check-stack place ci-logs check-floorplan track-share early; do \
 	  if $(CI_FLOW_PIN) $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
@@ -372,8 +482,10 @@ ci:
 	done; \
 	echo "ci: flow through placement done after $$(( $$(date +%s) - start )) s"; \
 	if wait $$checks; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) failed"; fi; \
-	cat build/signoff/ci.log; \
+	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.0 failed"; fi; \
+	if wait $$checks_1_1; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.1 failed"; fi; \
+	cat build/signoff/ci.log build/signoff/ci_1_1.log; \
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
