@@ -147,9 +147,45 @@ foreach {start_iterm iterm} $changed {
 }
 patch::sweep $block $loosened
 
-set new_insts [concat [lmap pair $new_flops {lindex $pair 0}] $patch::added]
-utl::info FLW 1107 [format "%d cells added (%d registers, %d gates), %d cells removed" \
-  [llength $new_insts] [llength $new_flops] [llength $patch::added] [llength $patch::removed]]
+# A start net that feeds several new gates does so through a buffer of its
+# own. Loaded directly, the register of access_address[0] drove 47 pins with
+# a slew of 385 ps and the job table writes missed setup by 128 ps (run
+# eco11_1).
+set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+lassign [lrange $::env(MIN_BUF_CELL_AND_PORTS) 1 2] buffer_input buffer_output
+set new_net_names [dict create]
+foreach net $patch::new_nets {
+  dict set new_net_names [$net getName] 1
+}
+set taps [dict create]
+foreach gate $patch::added {
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![dict exists $new_net_names [$net getName]]} {
+      dict lappend taps [$net getName] $iterm
+    }
+  }
+}
+set tap_buffers {}
+dict for {name iterms} $taps {
+  if {[llength $iterms] < 2} continue
+  set index [llength $tap_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_tap_$index"]
+  set tap_net [patch::new_net $block "eco_tap_net_$index"]
+  [$buffer findITerm $buffer_input] connect [$block findNet $name]
+  [$buffer findITerm $buffer_output] connect $tap_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tap_buffers $buffer
+}
+utl::info FLW 1118 "[llength $tap_buffers] start nets feed new gates through a buffer of their own"
+
+set new_insts [concat [lmap pair $new_flops {lindex $pair 0}] $patch::added $tap_buffers]
+utl::info FLW 1107 [format "%d cells added (%d registers, %d gates, %d tap buffers), %d cells removed" \
+  [llength $new_insts] [llength $new_flops] [llength $patch::added] [llength $tap_buffers] \
+  [llength $patch::removed]]
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -362,39 +398,13 @@ proc touched_nets {block pins_before cells_before} {
   return $touched
 }
 
-# Start nets keep their extracted parasitics from the start's SPEF. Nets that
-# the patch touched are left out of it and estimated from placement.
-set touched [touched_nets $block $pins_before $cells_before]
-set touched_names [dict create]
-foreach net $touched {
-  dict set touched_names [string map {\\ {}} [$net getName]] 1
-}
-set spef_in  [open $::env(RESULTS_DIR)/eco_start.spef r]
-set spef_out [open $::env(RESULTS_DIR)/eco_kept.spef w]
-set names [dict create]
-set keep 1
-while {[gets $spef_in line] >= 0} {
-  if {[regexp {^\*([0-9]+) (\S+)$} $line -> number name]} {
-    dict set names "*$number" [string map {\\ {}} $name]
-  } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
-    if {[dict exists $names $name]} {
-      set name [dict get $names $name]
-    }
-    set keep [expr {![dict exists $touched_names $name]}]
-  }
-  if {$keep} {
-    puts $spef_out $line
-  }
-  if {[string match {\*END*} $line]} {
-    set keep 1
-  }
-}
-close $spef_in
-close $spef_out
-
+# Every start net keeps its extracted parasitics from the start's SPEF, where
+# the reader passes over pins that the patch removed. Pins added to a start net
+# have no wire there, so their load is a little low. New nets are estimated
+# from placement.
 estimate_parasitics -placement
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(RESULTS_DIR)/eco_kept.spef
+  read_spef -corner $scene $::env(RESULTS_DIR)/eco_start.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -408,15 +418,33 @@ report_stage_timing eco_patch
 # Repair
 # ------------------------------------------------------------------------------
 
-# Only new cells and touched nets may change: every other cell and net is
-# held while slew, load, setup and hold are repaired
+# Only new nets and cells may change while slew, load, setup and hold are
+# repaired. Start cells on a new net are left free too, since the resizer
+# cannot buffer a net in front of a held pin, but only drivers are resized.
+set new_net_names [dict create]
+foreach net $patch::new_nets {
+  dict set new_net_names [$net getName] 1
+}
+set new_inst_names [dict create]
+foreach inst $new_insts {
+  dict set new_inst_names [$inst getName] 1
+}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_insts} {
+  if {[dict exists $new_inst_names [$inst getName]]} continue
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $new_net_names [$net getName]]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $touched_names [string map {\\ {}} [$net getName]]] && ![$net isSpecial]} {
+  if {![dict exists $new_net_names [$net getName]] && ![$net isSpecial]} {
     $net setDoNotTouch 1
   }
 }

@@ -16,6 +16,31 @@ synth = "build/eco/flow/results/asap7/agg_slice/base/1_2_yosys.v"
 odb   = "build/eco/flow/results/asap7/agg_slice/base/6_final.odb"
 gds   = "build/eco/flow/results/asap7/agg_slice/base/6_final.gds"
 
+# ----------------------------------------------------------------------------
+# Release 1.0's final database, which the ECO keeps
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/results/asap7/agg_slice/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring.malformed_count*"]
+reason = "REASON"
+
+# Every start cell stays in place. The new cells are bounded by twice the
+# cells that the patch adds to synthesis, from the synth_cells of release
+# 1.0's record (33,035). Rerouted nets are recorded.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "eco_cells_over_bound"
+value  = "cells_added - 2 * (synth_cells - 33035)"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
