@@ -24,7 +24,10 @@ gds   = "build/eco/flow/results/asap7/agg_slice/base/6_final.gds"
 start  = "build/flow/results/asap7/agg_slice/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ring.malformed_count*"]
-reason = "REASON"
+reason = """The sixteen flops of the MALFORMED counter are new, and each is clocked from \
+an existing leaf of the tree. The start gates that the patch leaves without a load \
+are the old read-data select of the register file, replaced by the new one, and \
+are removed."""
 
 # Every start cell stays in place. The new cells are bounded by twice the
 # cells that the patch adds to synthesis, from the synth_cells of release
