@@ -519,3 +519,67 @@ the frozen database stay as they are. A later functional change is made as an
 ECO: a patch in ``eco/`` that make applies to a copy, a script on the routed
 database, and a sign-off configuration of its own with the same limits and a
 ``[frozen]`` table.
+
+11. Release 1.1
+===============
+
+11.1 Change
+-----------
+
+Release 1.1 adds the read-only register MALFORMED at address 0x09, which
+counts malformed packets alone (interface specification, sections 8.1 and 13).
+The counter is 16 flops in the core clock domain beside the other counters of
+the register file, fed by the same malformed-packet pulse as ERRORS. Its value
+joins the register file's read select, so the read data registers change too.
+No port, memory, clock or other register changes.
+
+11.2 Sources
+------------
+
+Release 1.0 stays buildable from the same checkout, so ``rtl/``, ``tb/``,
+``constraints/`` and ``flow/`` keep the sources of release 1.0. The changes of
+1.1 are patches in ``eco/`` (``malformed_rtl.patch`` for the RTL and
+``malformed_tb.patch`` for the testbench). ``make eco-src`` applies them to a
+copy under ``build/eco/src``, and ``eco/design_1_1.json`` names that copy as
+the design of 1.1. Both releases therefore exist at every commit, and a
+change to a shared file shows in both.
+
+11.3 ECO flow
+-------------
+
+Release 1.1 is made by a functional ECO on release 1.0's final database, as
+it would be after the layout has been handed over. Release 1.0 has no spare
+cells, so new cells go into free sites and every start cell keeps its place.
+``make eco`` runs these steps:
+
+1. The patched RTL is synthesized with the settings of release 1.0 (``make
+   eco-synth``).
+2. Every net of the start database and of the new synthesis gets a simulation
+   signature over 65,536 random patterns, from shared values at every
+   register, port and macro output. A register, clock gate or macro input
+   whose signature differs has changed.
+3. The cone of each changed or new register is copied from the new synthesis.
+   A net that a start net already carries, by signature or by gate structure,
+   is taken from the start, so only missing logic is added. Gates of the
+   start that are left without a load are swept.
+4. A start net that feeds several new gates feeds them through a tap buffer,
+   so that its own driver sees one more pin.
+5. New registers become scan flops. Each new cell is placed at the mean of
+   the cells that it connects to and legalized with every start cell held.
+   Fill and decap cells are taken out for this and come back wherever no new
+   cell stands.
+6. A new register takes the clock leaf of the nearest start register with the
+   same clock source and the scan enable of the nearest scan flop, with at
+   most four new pins on one net. The new flops are stitched into one chain
+   after the nearest start flop.
+7. Slew, load, setup and hold are repaired with every start net and cell
+   held, so only new nets change. Start nets keep the extracted parasitics of
+   release 1.0.
+8. Nets whose pins changed lose their wires and are routed again by
+   incremental global and detailed routing. Fill is restored, and the final
+   report and GDS stages of the flow follow (``make eco-final``, ``make
+   eco-gds``).
+
+A change that signatures would show in fewer than about one pattern in
+10,000 can be missed in step 2. Sign-off proves the final netlist equal to
+the synthesis of the patched RTL, so such a miss fails the release.

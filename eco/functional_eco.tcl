@@ -556,11 +556,21 @@ foreach {net rule} $kept_rules {
 # Fill
 # ------------------------------------------------------------------------------
 
-# Start fill comes back where no new cell stands, and new fill closes the gaps
+# Start fill comes back where no new cell stands. The gaps that the new cells
+# leave in the freed sites are filled here, widest cell first, because the
+# placer's own fill does not see fill cells that are already placed.
 set rows [dict create]
 foreach inst $eco_insts {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set freed [dict create]
+set fill_masters [dict create]
+foreach name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  if {$master ne "NULL"} {
+    dict set fill_masters $name [$master getWidth]
+  }
 }
 set restored 0
 foreach fill $fills {
@@ -575,15 +585,61 @@ foreach fill $fills {
       }
     }
   }
-  if {!$free} continue
+  if {!$free} {
+    dict lappend freed $y [list $x [expr {$x + $width}] $orient]
+    continue
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   incr restored
 }
-utl::info FLW 1116 "$restored of [llength $fills] fill and decap cells back in place"
-filler_placement $::env(FILL_CELLS)
+
+set widest_first [lsort -integer -decreasing -stride 2 -index 1 [dict get $fill_masters]]
+set added_fill 0
+dict for {y spans} $freed {
+  set taken [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right orient
+    set x $left
+    while {$x < $right} {
+      set blocked ""
+      foreach cell $taken {
+        if {$x >= [lindex $cell 0] && $x < [lindex $cell 1]} {
+          set blocked [lindex $cell 1]
+        }
+      }
+      if {$blocked ne ""} {
+        set x $blocked
+        continue
+      }
+      set limit $right
+      foreach cell $taken {
+        if {[lindex $cell 0] > $x && [lindex $cell 0] < $limit} {
+          set limit [lindex $cell 0]
+        }
+      }
+      set placed 0
+      foreach {master width} $widest_first {
+        if {$x + $width <= $limit} {
+          set inst [odb::dbInst_create $block [$db findMaster $master] "eco_fill_$added_fill"]
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr added_fill
+          set x [expr {$x + $width}]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        utl::error FLW 1119 "a gap of [expr {$limit - $x}] dbu at $x $y takes no fill cell"
+      }
+    }
+  }
+}
+utl::info FLW 1116 "$restored of [llength $fills] fill and decap cells back in place, $added_fill new ones"
 global_connect
 check_placement
 if {![design_is_routed]} {
