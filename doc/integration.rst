@@ -402,7 +402,24 @@ Ports         1,212 signal ports agree in the LEF, the netlist and the three mod
 GDS           top cell ``agg_slice``, 573 shapes on M7 and none on M8, M9, V7, V8 or V9
 ============  =========================================================================
 
-11. Open items
+11. Release 1.1
+===============
+
+Release 1.1 changes the register map alone: the read-only register MALFORMED
+at address 0x09 counts malformed packets (interface specification, sections
+8.1 and 13). In release 1.0 that address is unmapped and reads zero. Ports,
+pins, outline, clocks, resets, port budgets, scan ports and the power grid
+are those of release 1.0, and the layout was changed by a functional ECO on
+release 1.0's routed database (plan, section 11).
+
+``make views-1.1`` writes the views of release 1.1 into ``build/eco/views``
+from the ECO's final database, in the way of section 10, reads each back and
+checks that the abstract's pins equal those of release 1.0. The views of
+release 1.1 replace those of release 1.0 in the chip. Software that reads
+ERRORS sees no change, and software that reads 0x09 gets the malformed count
+from release 1.1 on.
+
+12. Open items
 ==============
 
 The block signs off (run full_3). The following items stay open for chip

@@ -150,7 +150,7 @@ patch::sweep $block $loosened
 # A start net that feeds several new gates does so through a buffer of its
 # own. Loaded directly, the register of access_address[0] drove 47 pins with
 # a slew of 385 ps and the job table writes missed setup by 128 ps (run
-# eco11_1).
+# eco11_2).
 set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 lassign [lrange $::env(MIN_BUF_CELL_AND_PORTS) 1 2] buffer_input buffer_output
 set new_net_names [dict create]

@@ -23,11 +23,31 @@ gds   = "build/eco/flow/results/asap7/agg_slice/base/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/agg_slice/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring.malformed_count*"]
+# The new flops, then the 138 start gates that the ECO removes, as its cell
+# report lists them
+except = ["u_ring.malformed_count*",
+          "_43471_", "_43472_", "_43494_", "_43496_", "_43561_", "_43562_", "_43565_", "_43566_",
+          "_43595_", "_43596_", "_43597_", "_43598_", "_43599_", "_43600_", "_43603_", "_43604_",
+          "_43605_", "_43606_", "_43609_", "_43611_", "_43612_", "_43614_", "_43616_", "_43617_",
+          "_43618_", "_43619_", "_43620_", "_43698_", "_43699_", "_43703_", "_43704_", "_43705_",
+          "_43706_", "_43707_", "_43763_", "_43764_", "_43766_", "_43767_", "_43768_", "_43769_",
+          "_43770_", "_43771_", "_43829_", "_43830_", "_43833_", "_43834_", "_43835_", "_43836_",
+          "_43892_", "_43893_", "_43901_", "_43903_", "_43904_", "_43960_", "_43961_", "_43999_",
+          "_44000_", "_44001_", "_44003_", "_44005_", "_44006_", "_44007_", "_44008_", "_44009_",
+          "_44010_", "_44011_", "_44012_", "_44041_", "_44042_", "_44044_", "_44045_", "_44047_",
+          "_44048_", "_44049_", "_44050_", "_44051_", "_44080_", "_44082_", "_44084_", "_44085_",
+          "_44087_", "_44088_", "_44089_", "_44090_", "_44091_", "_44120_", "_44122_", "_44124_",
+          "_44125_", "_44126_", "_44127_", "_44128_", "_44129_", "_44130_", "_44131_", "_44160_",
+          "_44161_", "_44163_", "_44164_", "_44166_", "_44167_", "_44168_", "_44169_", "_44170_",
+          "_44197_", "_44199_", "_44200_", "_44201_", "_44202_", "_44203_", "_44205_", "_44206_",
+          "_44207_", "_44236_", "_44238_", "_44240_", "_44241_", "_44245_", "_44246_", "_44247_",
+          "_44249_", "_44250_", "_44251_", "_44252_", "_44253_", "_44312_", "_44313_", "_44314_",
+          "_44315_", "_47243_", "_47244_", "_47245_", "_47246_", "_47247_", "_47248_", "_47249_",
+          "place5974", "place7585"]
 reason = """The sixteen flops of the MALFORMED counter are new, and each is clocked from \
-an existing leaf of the tree. The start gates that the patch leaves without a load \
-are the old read-data select of the register file, replaced by the new one, and \
-are removed."""
+an existing leaf of the tree. The 138 start gates are the old read-data select of the \
+register file, which the new select replaces and leaves without a load, so the ECO \
+removes them."""
 
 # Every start cell stays in place. The new cells are bounded by twice the
 # cells that the patch adds to synthesis, from the synth_cells of release
