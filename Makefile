@@ -417,8 +417,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb $
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 
+# The flow's final SDC is a copy of the routing stage's, which the ECO does
+# not have; the ECO's own SDC stands in for it
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/finishing.settings $(STAMPS)/finishing.scripts
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
 
 eco-gds: $(ECO_RESULTS)/6_final.gds
 

@@ -100,11 +100,16 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (16 minutes on a fresh clone of an idle machine) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of release 1.0 and of release 1.1, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (18 minutes in the CI rehearsal of release 1.1, runs/release_1_1.rst) |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
 | `make views` | GDS, abstract LEF, SDC of both modes, netlist, and SPEF and Liberty model for SS, TT and FF, under `build/views`, each read back by the tool that takes it |
+| `make eco-src` | the RTL and bench of release 1.1: the committed sources with the patches of `eco/` applied, under `build/eco/src` |
+| `make eco-synth`, `make eco` | synthesis of the 1.1 RTL with the 1.0 settings, then the functional ECO on release 1.0's final database |
+| `make eco-final`, `make eco-gds` | the final report and the GDS of the ECO database, under `build/eco/flow` |
+| `make signoff-1.1` | release 1.0's flow where it is not current, the ECO to GDS, the sign-off run of `signoff/agg_slice_1_1.toml`, the project's own checks on the ECO database, the rerouted-net list and the views of 1.1 |
+| `make views-1.1` | the views of release 1.1 under `build/eco/views`, each read back, with the abstract's pins compared to release 1.0's |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
