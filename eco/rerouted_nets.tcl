@@ -19,7 +19,7 @@ proc read_nets {file} {
       continue
     }
     if {[regexp {^END NETS} $line]} break
-    if {[regexp {^- (\S+)} $line -> name]} {
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
       set text $line
     } else {
       append text "\n" $line
