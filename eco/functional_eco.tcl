@@ -557,8 +557,10 @@ foreach {net rule} $kept_rules {
 # ------------------------------------------------------------------------------
 
 # Start fill comes back where no new cell stands. The gaps that the new cells
-# leave in the freed sites are filled here, widest cell first, because the
-# placer's own fill does not see fill cells that are already placed.
+# leave in the freed sites, and the sites of removed gates, are filled here,
+# widest cell first, because the placer's own fill does not see fill cells
+# that are already placed. A row left open breaks its n-well (run
+# release_1_1).
 set rows [dict create]
 foreach inst $eco_insts {
   set box [$inst getBBox]
@@ -594,6 +596,11 @@ foreach fill $fills {
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   incr restored
+}
+
+foreach cell $patch::removed {
+  lassign $cell name master x y orient
+  dict lappend freed $y [list $x [expr {$x + [[$db findMaster $master] getWidth]}] $orient]
 }
 
 set widest_first [lsort -integer -decreasing -stride 2 -index 1 [dict get $fill_masters]]
@@ -640,6 +647,40 @@ dict for {y spans} $freed {
   }
 }
 utl::info FLW 1116 "$restored of [llength $fills] fill and decap cells back in place, $added_fill new ones"
+
+# Every row that the ECO opened must be closed again from end to end
+set row_spans [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach y [dict keys $freed] {
+    if {[$box yMin] <= $y && [$box yMax] > $y} {
+      dict lappend row_spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set open_sites 0
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {![dict exists $freed $y]} continue
+  set box [$row getBBox]
+  set x [$box xMin]
+  foreach span [lsort -integer -index 0 [dict get $row_spans $y]] {
+    lassign $span left right
+    if {$right <= [$box xMin] || $left >= [$box xMax]} continue
+    if {$left > $x} {
+      utl::warn FLW 1121 "row at y $y is open from $x to $left dbu"
+      incr open_sites
+    }
+    set x [expr {max($x, $right)}]
+  }
+  if {$x < [$box xMax]} {
+    utl::warn FLW 1121 "row at y $y is open from $x to [$box xMax] dbu"
+    incr open_sites
+  }
+}
+if {$open_sites > 0} {
+  utl::error FLW 1120 "$open_sites gaps left in the rows that the ECO opened"
+}
 global_connect
 check_placement
 if {![design_is_routed]} {

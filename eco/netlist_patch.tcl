@@ -436,7 +436,7 @@ proc patch::sweep {block nets} {
           lappend names [[$iterm getNet] getName]
         }
       }
-      lappend removed [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+      lappend removed [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
       odb::dbInst_destroy $inst
     }
     if {[llength [$net getITerms]] == 0} {

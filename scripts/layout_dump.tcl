@@ -21,12 +21,21 @@ set core [$block getCoreArea]
 puts $out "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
 
 # Instances by kind
+# Cells named by a pattern of LAYOUT_MARK are drawn apart, as after an ECO
+set marks [expr {[info exists ::env(LAYOUT_MARK)] ? $::env(LAYOUT_MARK) : {}}]
+
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
   set master [$inst getMaster]
   set name [$master getName]
   set box [$inst getBBox]
-  if {[string match BLOCK* [$master getType]]} {
+  set marked 0
+  foreach pattern $marks {
+    if {[string match $pattern [$inst getName]]} { set marked 1 }
+  }
+  if {$marked} {
+    set kind marked
+  } elseif {[string match BLOCK* [$master getType]]} {
     set kind macro
   } elseif {[$master isSequential]} {
     set kind seq

@@ -26,6 +26,7 @@ styles = {
     "M6":    ("#ff9900", False),
     "M7":    ("#9900cc", False),
     "pin":   ("#000000", True),
+    "marked": ("#ff00ff", True),
     "die":   ("#000000", False),
 }
 
