@@ -583,3 +583,28 @@ cells, so new cells go into free sites and every start cell keeps its place.
 A change that signatures would show in fewer than about one pattern in
 10,000 can be missed in step 2. Sign-off proves the final netlist equal to
 the synthesis of the patched RTL, so such a miss fails the release.
+
+11.4 Size of the change
+-----------------------
+
+The synthesis of the patched RTL has 361 cells more than that of release 1.0
+in the flow's count (33,405 against 33,044). The bound on the ECO is twice
+this delta, taken from sign-off's synth_cells figure of each release. The
+ECO adds 267 cells: the 16 scan flops of the counter, 240 gates of the
+counter and of the new read-data select, and 11 tap buffers. It removes the
+138 gates of the old read-data select, so the block grows by 129 cells, to
+39,167 placed cells without fill, decap and taps (run eco11_3).
+
+11.5 Sign-off
+-------------
+
+Release 1.1 is signed off by ``signoff/agg_slice_1_1.toml``. It includes the
+same locked limits as release 1.0, names the patched RTL and bench as its
+design, and takes the synthesis of the patched RTL as the reference of the
+equivalence check. Its ``[frozen]`` table compares the final database with
+release 1.0's: ports, pin shapes, pin order, outline and placement are kept,
+and so is the clock tree, except for the 16 new flops. The 138 removed gates
+are listed by name with the reason. Its goals bound cells_moved at 0 and
+cells_added at twice the synthesized delta, and record nets_rerouted. The
+project's own checks run on the ECO database as for release 1.0, and the
+views of 1.1 are compared with those of 1.0 pin by pin.

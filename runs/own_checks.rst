@@ -60,6 +60,14 @@ view read-back, GDS        the top cell renamed                             fail
 view writer, supply pins   a model whose VDD and VSS are already supply     fails, no plain input pin VDD
                            pins
 view read-back, no file    the shift SDC missing                            fails, names the file
+bench of release 1.1       the RTL of release 1.0, where 0x09 reads zero;   fails, ``register 09 reads 0000,
+                           an earlier counter that did not saturate         expected 0018``; fails in
+                                                                            ``malformed_limit``
+ECO rows closed            the ECO's fill with the sites of removed gates   fails, FLW-1120 with 86 gaps named
+                           left out, on the patched database of eco11_3
+rerouted-net list          a DEF without a NETS section                     fails, names the file
+pins of the 1.1 views      release 1.0's abstract with ``ring_in[3]`` cut   fails, ``pins differ from release
+                                                                            1.0's``
 =========================  ===============================================  ==========================================
 
 3. Not done
