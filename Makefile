@@ -227,12 +227,13 @@ ir-estimate: $(RESULTS)/3_place.odb
 # Insertion delay and skew of clk at each corner, macro clock pins included,
 # from a tree or routed database
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_LOG ?= clock_report
 clock-report:
 	@mkdir -p $(CHECKS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG) \
 	  CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=$(CURDIR)/$(FLOW_SDC) CLOCK_LIMIT_PS=350
-	@cp $(LOGS)/clock_report.log $(CHECKS)/clock_report_$(basename $(notdir $(CLOCK_ODB))).log
-	@grep -q '^clock_report: PASS' $(LOGS)/clock_report.log
+	@cp $(LOGS)/$(CLOCK_LOG).log $(CHECKS)/clock_report_$(basename $(notdir $(CLOCK_ODB))).log
+	@grep -q '^clock_report: PASS' $(LOGS)/$(CLOCK_LOG).log
 
 # No shape above M7 in the streamed layout, by the kit's own layer map
 TOP_LAYER_GDS ?= $(RESULTS)/6_final.gds
@@ -427,7 +428,7 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
-	$(MAKE) --no-print-directory check-top-layer FLOW_WORK=$(ECO_FLOW)
+	$(MAKE) --no-print-directory check-top-layer TOP_LAYER_GDS=$@ CHECKS=$(ECO_FLOW)/checks
 
 # Nets whose wires differ from release 1.0's, by the final DEFs
 eco-nets: $(ECO_RESULTS)/6_final.odb
@@ -438,7 +439,8 @@ eco-nets: $(ECO_RESULTS)/6_final.odb
 # release 1.0's abstract
 ECO_VIEWS := $(ECO)/views
 views-1.1: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_FLOW) VIEWS=$(ECO_VIEWS)
+	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(ECO_RESULTS)/6_final.gds
 	@test -s $(VIEWS)/agg_slice.lef || { echo "views-1.1: no release 1.0 abstract in $(VIEWS)"; exit 1; }
 	@pins() { awk '/^ *PIN /{ on = 1 } on { print } /^ *END /{ if (on && $$2 == name) on = 0 } /^ *PIN /{ name = $$2 }' $$1; }; \
 	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(ECO_VIEWS)/agg_slice.lef); then \
@@ -446,13 +448,19 @@ views-1.1: $(ECO_RESULTS)/6_final.gds
 	else echo "views-1.1: pins differ from release 1.0's"; exit 1; fi
 
 # Every check of the sign-off command on the ECO database, then the
-# project's own checks on it
+# project's own checks on it. The checks are pointed at the ECO's files one
+# by one: with the ECO's flow folder as their own, the stage rules of release
+# 1.0 would name the ECO's files and build them again.
+ECO_CHECK_FILES := CHECKS=$(ECO_FLOW)/checks CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_LOG=clock_report_1_1 \
+                   SLVT_ODB=$(ECO_RESULTS)/6_final.odb SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
+                   TRACK_ODB=$(ECO_RESULTS)/6_final.odb TOP_LAYER_GDS=$(ECO_RESULTS)/6_final.gds \
+                   FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_OUT=$(ECO)/four_state SCAN_OUT=$(ECO)/scan_flush
+
 signoff-1.1: eco-gds eco-nets
 	@failed=0; \
 	signoff run signoff/agg_slice_1_1.toml --out build/signoff/agg_slice-1.1 $(SIGNOFF_FLAGS) || failed=1; \
 	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer; do \
-	  $(MAKE) --no-print-directory $$target FLOW_WORK=$(ECO_FLOW) TRACK_ODB=$(ECO_RESULTS)/6_final.odb \
-	    FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_OUT=$(ECO)/four_state SCAN_OUT=$(ECO)/scan_flush \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_FILES) \
 	    || { echo "signoff-1.1: $$target failed"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory views-1.1 || { echo "signoff-1.1: views-1.1 failed"; failed=1; }; \

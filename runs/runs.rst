@@ -9,7 +9,9 @@ agg_slice runs
 The table lists every run that decided something, newest last. Timing is at
 SS in the flow's own reading, before extraction, except for full_1, full_2
 and full_3, whose figures are sign-off's in the functional mode after
-extraction, and eco_1, whose figures come from the stage's own extraction.
+extraction, and eco_1, whose figures come from the stage's own extraction. The eco11
+runs give the ECO stage's reading before routing, and eco11_3 the final
+report's, which matches it.
 A dash marks a figure that the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
@@ -38,6 +40,16 @@ full_2       GDS and    +19.0    0.0       +0.2 FF    0      0      35,622      
 full_3       GDS and    +21.5    0.0       +3.1 FF    0      0      35,622      far clock pin buffered; hold missed by
              sign-off                                                           0.1 ps in shift at FF, then repaired on
                                                                                 the routed database: SIGNOFF PASS
+full_4       GDS and    +21.5    0.0       +3.1 FF    0      0      35,622      release 1.0 again from an empty build
+             sign-off                                                           folder: SIGNOFF PASS, record 17 of 17
+eco11_1      ECO        -68.1    -1,275.0  -9.9 FF    \-     \-     35,622      touched nets estimated from placement;
+                                                                                repair stopped (RSZ-3006)
+eco11_2      ECO        -128.0   -17,818   +5.5 FF    \-     0      35,622      new gates on a register's net, 385 ps
+                                                                                slew; routed clean; fill overlapped
+eco11_3      ECO        +21.5    0.0       +5.5 FF    \-     0      35,622      tap buffers, own fill: 267 cells added,
+                                                                                138 removed, routed clean
+release_1_1  ECO and    SEE      SEE       SEE        \-     0      35,622      SEE
+             sign-off
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a
