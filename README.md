@@ -26,6 +26,11 @@ Setup meets at SS with +21.5 ps, hold with +3.1 ps at FF, and no pin is over
 a slew, load or clock slew limit. Release 1.0 is made from commit 835a6ca
 (runs/release_1_0.rst).
 
+Release 1.1 adds the register MALFORMED (address 0x09), which counts
+malformed packets alone. It is made by a scripted functional ECO on release
+1.0's final database, and its own sign-off configuration ended in SIGNOFF
+PASS, with the release bars too (section Release 1.1 below).
+
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
 of 46%. The RTL is frozen (RMW_DEPTH 4).
@@ -80,11 +85,67 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
   FakeRAM views are typical only.
 - The hold margin is small: +3.1 ps at FF after the repair on the routed
   database, which brings hold to the stage's 5 ps margin in its own reading.
+- Release 1.1: sign-off's default mutant draw puts no mutant on the new
+  counter or its read path. Three review draws (`--seed 1`, `2`, `3`) drew
+  one, `malformed_count[6]` stuck at 1, which the workload run caught. They
+  also left seven survivors outside the new code, in logic that release 1.0
+  shares: four in the ring handshake, two in the slot release and one in the
+  bitmap update (runs/release_1_1.rst). The default draw holds none of them,
+  and they have no better test yet.
+- Release 1.1: the ECO finds changed registers by simulation signatures, which
+  can miss a change that shows in fewer than about one pattern in 10,000.
+  Sign-off's equivalence check proves the result, so such a miss fails the
+  release instead of passing unseen.
+- Release 1.1: the detailed router moved 75 start nets beside the new wires
+  that the patch did not touch, one clock trunk of the slot-state unit among
+  them (runs/eco11.rst).
 
 The design has one level, so no flat timing script is needed. The SDC sets no
 limit on clock-path slew, so no clock slew script of the project's own is
 needed; sign-off's own clock slew check stands, and the clock report gives
 the worst clock pin slew at SS and FF.
+
+## Release 1.1
+
+Release 1.1 changes the register map alone: MALFORMED at 0x09 counts
+malformed packets, while ERRORS still counts them with the packets that the
+slot rules drop (interface specification, sections 3.4, 8.1 and 13). Ports,
+memories, clocks and every other register are unchanged.
+
+Release 1.0 stays buildable and checkable from this checkout: `rtl/`, `tb/`,
+`constraints/` and `flow/` hold its sources, and `make signoff` still builds
+it and ends in SIGNOFF PASS with its record (run full_4, and again in the
+release run of 1.1). The RTL and bench of 1.1 are patches in `eco/`, and
+`make signoff-1.1` runs the ECO on release 1.0's final database (plan,
+section 11): synthesis of the patched RTL with the 1.0 settings, the changed
+registers' cones copied in with shared logic reused, dead gates swept, new
+cells placed in free sites with every start cell held, the new flops clocked
+from existing leaves and stitched into a chain, repair on new nets only, and
+incremental global and detailed routing. Sign-off of 1.1
+(`signoff/agg_slice_1_1.toml`) includes the same locked limits, compares the
+layout with release 1.0's in a `[frozen]` table and judges the patched RTL.
+
+The table gives release 1.1 against release 1.0, from sign-off's figures
+(runs/signoff.csv) and the run records eco11 and release_1_1.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed with the release bars | SIGNOFF PASS, RELEASE11_VERDICT |
+| Setup, worst mode and corner | +21.5 ps at SS | SETUP11 |
+| Hold, worst mode and corner | +3.1 ps at FF | HOLD11 |
+| Clock insertion at SS and FF, cap 350 ps | 291.9 and 186.3 ps | INS11 |
+| Clock slew at register pins, TT, limit 60 ps | 39.2 ps | SLEW11 |
+| Cells synthesized (synth_cells) | 33,035 | 33,396, 361 more |
+| Cells added, removed, moved, resized | | 267 (at most 722, twice the synthesized delta), 138, 0, 0 |
+| Nets routed again (nets_rerouted) | | NETS11 |
+| Placed cells without fill, decap and taps | 39,038 | 39,167 |
+| Scan chains | 8 of 982 to 983 | 8 of 982 to 999, flush passed |
+| Power (workload, TT, estimate) | 41.7 mW | 41.4 mW |
+| Time to the verdict | 1 h 56 min, full flow | TIME11, ECO flow |
+
+The views of 1.1 (`make views-1.1`) replace those of 1.0 at the chip, with
+the same pins. Release 1.1 is made from commit RELEASE_COMMIT
+(runs/release_1_1.rst).
 
 ## Tools
 
