@@ -100,8 +100,8 @@ Nets routed again                      454
 Detailed routing                       6 passes, 1,299, 243, 196, 12, 1 and 0
                                        markers, 11.5 minutes
 Scan chains                            983, 983, 982, 999, 983, 983, 982, 983
-Clock leaves of the new flops          clknet_leaf_1, 4, 5, 6, 9, 10 and 11 of
-                                       clk, at most 4 new sinks each
+Clock leaves of the new flops          clknet_leaf_1, 5, 6, 8 and 9 of clk, at
+                                       most 4 new sinks each
 Final report (flow, extracted)         setup +21.5 ps at SS, hold +5.5 ps at FF
                                        (release 1.0: the same)
 Cells without fill, decap and taps     39,167 (release 1.0: 39,038)
@@ -109,14 +109,17 @@ Cells without fill, decap and taps     39,167 (release 1.0: 39,038)
 
 A part of sign-off ran on this database before the release run, and every
 check that ran passed: placement, size, structure, equivalence, crossings,
-electrical, slack, frozen and rtl.
+electrical, slack, frozen and rtl. LVS was not among them. The sites of the
+removed gates were still open here, which LVS found in the first release
+attempt (two n-wells without a tap). The release run fills them too, with
+345 new fill and decap cells in place of 173, and is otherwise equal to this
+run.
 
 Against release 1.0's final DEF, the routed nets are 267 new nets, 138
 removed ones (the outputs of the removed gates), 187 start nets whose pins
 the patch changed, and 75 neighbours that the detailed router moved to clear
-the markers near the new wires. The neighbours are signal nets of the
-register file and ingress control in the same region, three leaves of the scan
-enable tree and one clock net of the slot-state unit's gated clock,
+the markers near the new wires. The neighbours are 71 signal nets, three
+nets of the scan enable tree and one clock net of the slot-state unit's gated clock,
 ``clknet_0_u_slot_state.payload_clock``, whose rule was lifted during the
 routing and set again afterwards. The list of each kind is written to
 ``eco_rerouted.rpt`` by ``make eco-nets``.

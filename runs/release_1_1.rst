@@ -11,7 +11,7 @@ agg_slice release 1.1
 
 Release 1.1 adds the register MALFORMED at address 0x09 (interface
 specification, sections 8.1 and 13) by a functional ECO on release 1.0's
-final database. It is made from commit RELEASE_COMMIT, in a fresh checkout
+final database. It is made from commit 7abb4ad, in a fresh checkout
 beside the locked limits, with these steps:
 
 1. Release 1.0's flow ran from an empty build folder in a fresh checkout of
@@ -41,7 +41,9 @@ full_4, release 1.0 from an empty build folder  ``SIGNOFF PASS agg_slice: 28 pas
                                                 limits beside it
 ``make signoff`` of release 1.0                 ``SIGNOFF PASS agg_slice: 29 passed``, lock and record 17 of
                                                 17 included, and every own check passed
-``make signoff-1.1``                            VERDICT_11
+``make signoff-1.1``                            ``SIGNOFF PASS agg_slice-1.1: 29 passed``, with
+                                                the record written, and every own check
+                                                passed
 ``--release`` of 1.1                            VERDICT_REL
 ==============================================  ============================================================
 
@@ -61,7 +63,7 @@ Cells removed                          138, the old read-data select
 Start cells moved, resized             0, 0
 Clock tree                             16 new sinks on leaves 1, 5, 6, 8 and 9 of
                                        clk, no other change
-Nets rerouted (nets_rerouted)          NETS11
+Nets rerouted (nets_rerouted)          665 (267 new, 187 start nets with changed pins, 75 neighbours, 138 removed, by the DEFs)
 Start nets moved by the router         75 neighbours of the new wires
 Scan chains                            983, 983, 982, 999, 983, 983, 982, 983
 =====================================  =========================================
@@ -74,28 +76,49 @@ The table gives the figures of sign-off and of the clock report.
 =================================  ===================  ===================
 Figure                             Release 1.0          Release 1.1
 =================================  ===================  ===================
-Setup, worst (SS, func)            +21.5 ps             SETUP11
-Hold, worst                        +3.1 ps (FF)         HOLD11
-Clock insertion, SS and FF         291.9, 186.3 ps      INS11
-Register skew, SS and FF           50.1, 38.0 ps        SKEW11
-Macro clock lead at FF             60.9 ps              LEAD11
-Clock slew at TT, worst pin        39.2 ps             SLEW11
+Setup, worst (SS, func)            +21.5 ps             +21.5 ps
+Hold, worst                        +3.1 ps (FF)         +4.2 ps (FF)
+Clock insertion, SS and FF         291.9, 186.3 ps      293.0, 186.4 ps
+Register skew, SS and FF           50.1, 38.0 ps        49.4, 37.8 ps
+Macro clock lead at FF             60.9 ps              61.0 ps
+Clock slew at TT, worst pin        39.2 ps             39.2 ps
 Timed endpoints                    35,010               35,074
 =================================  ===================  ===================
 
 5. Own checks
 =============
 
-OWN11
+The project's own checks ran on the ECO's final database in ``make
+signoff-1.1``. The table gives their results.
+
+========================  ===================================================
+Check                     Result
+========================  ===================================================
+Clock report              PASS: insertion 293.0 ps at SS, 186.4 ps at FF
+                          (cap 350), register skew 49.4 and 37.8 ps, macro
+                          lead 61.0 ps at FF, worst clock pin slew 38.9 ps at
+                          FF
+Four-state simulation     PASS on the RTL of 1.1
+SLVT share                PASS: 5,665 of 39,167 cells, 14.5% (limit 35%)
+Scan flush                PASS: 8 chains of 982 to 999 flops
+Track share               PASS: M6 10.8% (limit 15%), M7 21.8% (limit 25%)
+Top layer of the GDS      PASS: 631 shapes on M7, none above
+Rerouted nets             267 new, 138 removed, 187 start nets rerouted by
+                          the patch, 75 neighbours, of 40,241 start nets
+Hand-off views of 1.1     PASS: GDS, abstract LEF, netlist, SDC of both
+                          modes, SPEF and Liberty for SS, TT and FF, each
+                          read back; 1,212 signal ports agree across them,
+                          and the abstract's 1,214 pins equal release 1.0's
+========================  ===================================================
 
 6. Turnaround
 =============
 
 On this machine, shared with other runs, the full flow of release 1.0 took
 1 h 56 min from an empty build folder to its sign-off verdict (full_4). The
-ECO flow of release 1.1 took TIME11 from release 1.0's final database to the
+ECO flow of release 1.1 took 49 min from release 1.0's final database to the
 1.1 verdict: synthesis 2 min, the ECO stage 20 min, final report and GDS
-6 min, and sign-off SIGNOFF11.
+6 min, and sign-off 17 min.
 
 7. Runs before the release
 ==========================
@@ -126,6 +149,6 @@ release run started again from release 1.0's final database.
   FakeRAM views are typical only. The DRC deck ran on part of the die, as for
   release 1.0.
 - The CI rehearsal of ``make ci`` with the function checks of both releases
-  ran on commit 95e49de in a fresh clone with an empty HOME, beside ECO runs:
-  8 passed, 0 failed in 18 min 12 s. Later commits change the ECO scripts,
-  the Makefile's targets of 1.1 and documents, none of which CI runs.
+  ran on commit 9e47cb6 in a fresh clone with an empty HOME, at low priority
+  beside the release run: 8 passed, 0 failed in 17 min 26 s. Later commits
+  change documents and records only.

@@ -48,8 +48,8 @@ eco11_2      ECO        -128.0   -17,818   +5.5 FF    \-     0      35,622      
                                                                                 slew; routed clean; fill overlapped
 eco11_3      ECO        +21.5    0.0       +5.5 FF    \-     0      35,622      tap buffers, own fill: 267 cells added,
                                                                                 138 removed, routed clean
-release_1_1  ECO and    SEE      SEE       SEE        \-     0      35,622      SEE
-             sign-off
+release_1_1  ECO and    +21.5    0.0       +4.2 FF    \-     0      35,622      release 1.0 and 1.1 both SIGNOFF PASS,
+             sign-off                                                           1.1 with the release bars too
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

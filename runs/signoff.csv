@@ -14,3 +14,19 @@ agg_slice,setup_slack_ns,0.021522
 agg_slice,synth_cells,33035
 agg_slice,timed_endpoints,35010
 agg_slice,wire_length_um,425459
+agg_slice-1.1,bench_cycles_per_packet,2
+agg_slice-1.1,bench_latency_cycles,5
+agg_slice-1.1,cell_area_um2,6244.83
+agg_slice-1.1,core_area_um2,35621.8
+agg_slice-1.1,die_area_um2,37294.2
+agg_slice-1.1,eco_cells_over_bound,-455
+agg_slice-1.1,excepted_endpoints,102
+agg_slice-1.1,exceptions,16
+agg_slice-1.1,hold_slack_ns,0.004161
+agg_slice-1.1,max_delays_ns,0.943
+agg_slice-1.1,period_ns,0.943
+agg_slice-1.1,power_mw,41.4137
+agg_slice-1.1,setup_slack_ns,0.021522
+agg_slice-1.1,synth_cells,33396
+agg_slice-1.1,timed_endpoints,35074
+agg_slice-1.1,wire_length_um,426871

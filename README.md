@@ -130,21 +130,21 @@ The table gives release 1.1 against release 1.0, from sign-off's figures
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed with the release bars | SIGNOFF PASS, RELEASE11_VERDICT |
-| Setup, worst mode and corner | +21.5 ps at SS | SETUP11 |
-| Hold, worst mode and corner | +3.1 ps at FF | HOLD11 |
-| Clock insertion at SS and FF, cap 350 ps | 291.9 and 186.3 ps | INS11 |
-| Clock slew at register pins, TT, limit 60 ps | 39.2 ps | SLEW11 |
+| Verdict | SIGNOFF PASS, 29 passed (`make signoff` in the release run of 1.1) | SIGNOFF PASS, 29 passed, and again with the release bars |
+| Setup, worst mode and corner | +21.5 ps at SS | +21.5 ps at SS |
+| Hold, worst mode and corner | +3.1 ps at FF | +4.2 ps at FF |
+| Clock insertion at SS and FF, cap 350 ps | 291.9 and 186.3 ps | 293.0 and 186.4 ps |
+| Clock slew at register pins, TT, limit 60 ps | 39.2 ps | 39.2 ps |
 | Cells synthesized (synth_cells) | 33,035 | 33,396, 361 more |
 | Cells added, removed, moved, resized | | 267 (at most 722, twice the synthesized delta), 138, 0, 0 |
-| Nets routed again (nets_rerouted) | | NETS11 |
+| Nets routed again (nets_rerouted) | | 665 |
 | Placed cells without fill, decap and taps | 39,038 | 39,167 |
 | Scan chains | 8 of 982 to 983 | 8 of 982 to 999, flush passed |
 | Power (workload, TT, estimate) | 41.7 mW | 41.4 mW |
-| Time to the verdict | 1 h 56 min, full flow | TIME11, ECO flow |
+| Time to the verdict | 1 h 56 min, full flow from an empty build folder | 49 min, ECO flow from release 1.0's database |
 
 The views of 1.1 (`make views-1.1`) replace those of 1.0 at the chip, with
-the same pins. Release 1.1 is made from commit RELEASE_COMMIT
+the same pins. Release 1.1 is made from commit 7abb4ad
 (runs/release_1_1.rst).
 
 ## Tools
@@ -161,7 +161,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of release 1.0 and of release 1.1, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (18 minutes in the CI rehearsal of release 1.1, runs/release_1_1.rst) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of release 1.0 and of release 1.1, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (17 minutes in the CI rehearsal of release 1.1, runs/release_1_1.rst) |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
