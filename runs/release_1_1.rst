@@ -16,12 +16,16 @@ beside the locked limits, with these steps:
 
 1. Release 1.0's flow ran from an empty build folder in a fresh checkout of
    commit 43639d2 to GDS and sign-off (run full_4). Its RTL, constraints,
-   flow scripts and flow settings equal those of the release commit, which
-   changes only the Makefile's targets of 1.1 and adds files of its own.
+   flow scripts and flow settings equal those of the release commit. The
+   release commit adds the targets of 1.1 to the Makefile, lets the own
+   checks take their input and output files as variables with the same
+   defaults, and adds files of its own.
 2. In the release checkout, on a copy of that build folder, ``make signoff``
    found every stage of release 1.0 current by content and ran release 1.0's
-   sign-off and own checks again.
-3. ``make signoff-1.1 SIGNOFF_FLAGS=--record`` ran the ECO flow from release
+   sign-off and own checks again. This ran at commit 0837466, ahead of the
+   fixes of section 7, which do not touch release 1.0's targets.
+3. At commit 7abb4ad, with the ECO's folder emptied, ``make signoff-1.1
+   SIGNOFF_FLAGS=--record`` ran the ECO flow from release
    1.0's final database to GDS, the sign-off run of ``agg_slice-1.1``, which
    wrote its record rows to runs/signoff.csv, and the own checks on the ECO
    database.
@@ -44,7 +48,9 @@ full_4, release 1.0 from an empty build folder  ``SIGNOFF PASS agg_slice: 28 pas
 ``make signoff-1.1``                            ``SIGNOFF PASS agg_slice-1.1: 29 passed``, with
                                                 the record written, and every own check
                                                 passed
-``--release`` of 1.1                            VERDICT_REL
+``--release`` of 1.1                            ``SIGNOFF PASS agg_slice-1.1: 30 passed``, record
+                                                18 of 18 compared; the report is marked
+                                                release and lists no check as not run
 ==============================================  ============================================================
 
 3. ECO

@@ -130,7 +130,7 @@ The table gives release 1.1 against release 1.0, from sign-off's figures
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed (`make signoff` in the release run of 1.1) | SIGNOFF PASS, 29 passed, and again with the release bars |
+| Verdict | SIGNOFF PASS, 29 passed (`make signoff` in the release run of 1.1) | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record 18 of 18 |
 | Setup, worst mode and corner | +21.5 ps at SS | +21.5 ps at SS |
 | Hold, worst mode and corner | +3.1 ps at FF | +4.2 ps at FF |
 | Clock insertion at SS and FF, cap 350 ps | 291.9 and 186.3 ps | 293.0 and 186.4 ps |
