@@ -470,9 +470,10 @@ signoff-1.1: eco-gds eco-nets
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks run beside the flow through placement and its
-# checks, each on its own cores where the machine has enough. Every step runs;
-# the summary line counts them and any failure fails CI.
+# Sign-off's function checks of release 1.0 and of release 1.1 run beside the
+# flow through placement and its checks, the checks and the flow each on
+# cores of their own where the machine has enough. Every step runs; the
+# summary line counts them and any failure fails CI.
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES  := $(shell nproc)
 CI_FLOW_PIN   := $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(CI_CORES)),taskset -c 0-7)
