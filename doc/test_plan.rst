@@ -36,16 +36,19 @@ Plusargs                                                    clk (ns)  Covers
 ``+test=workload``                                          0.943     full rate and latency, the figures of
                                                                       sign-off
 ``+test=slots +seed=1``                                     0.943     every row of the slot rules, the shadow
-                                                                      copy, the bypass at every spacing
+                                                                      copy, the bypass at every spacing, a
+                                                                      newcomer at every bypass stage
 ``+test=ingress +seed=2``                                   0.943     framing, malformed packets, withdrawn
                                                                       beats, phase
 ``+test=credits +seed=3``                                   0.943     egress credits, STATUS, traffic manager
                                                                       latency
 ``+test=ring +seed=4``                                      0.943     ring words and frames, hop counts, register
                                                                       map, BUSY and retry, cut frames
-``+test=release +seed=5``                                   0.943     slot release and the job change order
+``+test=release +seed=5``                                   0.943     slot release and the job change order,
+                                                                      every slot released in turn
 ``+test=core_reset,ring_reset,resets,handshake +seed=6``    0.943     the reset cases of section 3, except the
-                                                                      random start and the stall
+                                                                      random start and the stall, the wait
+                                                                      after a core reset
 ``+test=ring_stall,handshake +seed=9 +period_ns=4.0``       4.0       the slow end of the ``clk`` range: the
                                                                       release stall and a reset in each cycle
                                                                       of the handshake
@@ -105,6 +108,41 @@ consecutive cycles. An overlong packet has at least three beats and is counted
 after its second, so a one-beat packet right after its end is counted two
 cycles later.
 
+2.2 Cases for the shared logic
+------------------------------
+
+The mutant draws of release 1.1 with seeds 1 to 3 left survivors in logic
+that both releases share. The cases in the table answer those that a legal
+scenario reaches. They are part of the bench of both releases, and no run is
+added.
+
+=======================  ==========  ===========================================================
+Case                     Test        Covers
+=======================  ==========  ===========================================================
+newcomer_each_spacing    slots       a newcomer to a complete copy at spacings of 2, 4 and 6
+                                     cycles and again through the memory, for workers 4 to 31.
+                                     Each is dropped as an error and must not join B, so the
+                                     second one is dropped as well.
+release_each_slot        release     every slot released in turn while both its copies hold an
+                                     open round, then a duplicate to every copy. A release that
+                                     misses a copy of its slot completes that copy, and one that
+                                     marks a copy of another slot stale changes the DUPLICATES
+                                     count.
+access_after_core_reset  core_reset  a job table write that opens during a core reset, and
+                                     packets to the job from the first cycle after the reset
+=======================  ==========  ===========================================================
+
+Row 5 of the slot rules needs a worker below n that is not in the bitmap of a
+complete copy. With one job on the slot this cannot happen, so
+newcomer_each_spacing sends the newcomer from a second job with 32 workers, as
+the case ``errors`` does.
+
+The model lets no packet see an access that is still open when the core
+reset ends, if the packet's second beat is accepted within 15 cycles of the
+first edge at which the core logic runs again (interface specification,
+section 9.1). In access_after_core_reset the packets before that point must
+be dropped as errors of a disabled job.
+
 3. Reset cases
 ==============
 
@@ -132,6 +170,7 @@ Both from a random state                            random_start                
                                                     0.943 and 4.0 ns; ring_reset_in_access
 Both in each cycle of the handshake                 both_in_access                                    resets
 ``rst_n`` while the ring passes frames              ring_during_core_reset                            core_reset
+An access open across ``rst_n``, traffic after it   access_after_core_reset                           core_reset
 ``ring_rst_n`` across a waiting release             release_after_abandoned_release,                  ring_reset
                                                     release_cut_at_each_offset
 ``ring_rst_n`` across a release, next one stalled   release_stall, at 4.0 ns                          ring_stall
@@ -168,20 +207,45 @@ outputs are zero at time 0, so a run that lost the option cannot pass.
 4. Limits
 =========
 
-Two control mutants of the ring handshake are not caught by any run. Both act
-only in the release stall, which the bench reaches at 4.0 ns. The stall keeps
-the release of an access that a ring reset abandoned, and the interface
-specification (section 6) lets such an access be applied once or not at all,
-so no check at the ports can require what the stall does.
+Five control mutants of the ring handshake are not caught by any run. What
+each changes at the ports needs a ``clk`` period beyond the ring period of
+4.0 ns, which is outside the supported range (interface specification,
+section 7.5). The table lists them.
 
-- 90 inverts the request term that holds a stalled release. Inside the
-  ``clk`` range this only delays the stalled release by one core cycle, and
-  the interface specification (section 7.3) lets a release fall on either side
-  of a packet accepted while it is open. A difference at the ports needs a
-  second ring reset and a third access inside the wait of the first release,
-  which takes a core period far beyond the range.
-- 98 loads the access address in every core cycle instead of at the capture.
-  The request registers change only after the core has seen the request low,
-  and a ring reset holds the request low for at least four ring cycles, so the
-  address that the core uses is the same either way unless the core period is
-  longer than that.
+======  =======  =========================================================
+Mutant  Draw     Change
+======  =======  =========================================================
+90      default  the request term that holds a stalled release inverted
+103     seed 1   a stalled release kept pending after its request falls
+98      default  the access address loaded in every core cycle
+96      seed 2   the access address loaded in every core cycle except at
+                 the capture
+92      seed 2   the access data loaded in every core cycle
+======  =======  =========================================================
+
+Mutants 90 and 103 act only in the release stall, which the bench reaches at
+4.0 ns. The stall keeps the release of an access that a ring reset abandoned,
+and the interface specification (section 6) lets such an access be applied
+once or not at all, so no check at the ports can require what the stall does.
+
+- 90 delays the stalled release by one core cycle inside the ``clk`` range,
+  and the interface specification (section 7.3) lets a release fall on either
+  side of a packet accepted while it is open.
+- 103 keeps the stalled access pending after a second ring reset has dropped
+  its request. It is then applied only if a third access raises the request
+  again before the first release is applied, and the core then applies the
+  abandoned access in place of the third.
+
+For either mutant to differ at the ports, a second ring reset and a third
+access must fall inside the wait of the first release. A release is applied
+at most 7 core edges after it is raised (interface specification, section
+12), and each ring reset with the access after it takes at least four ring
+cycles, so this takes a core period far beyond the range.
+
+Mutants 98, 96 and 92 change when the core copies the request registers. The
+request registers change only after the core has seen the request low, and a
+ring reset holds the request low for at least four ring cycles. They are
+written together with the request, at least two core edges before the
+capture, because the request passes a two-flop synchronizer. The copy that
+the core uses is therefore the same in every case unless the core period is
+longer than four ring cycles.

@@ -51,7 +51,7 @@
      // every value the register may show at the current edge
 --- a/tb/agg_scoreboard.sv
 +++ b/tb/agg_scoreboard.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    typedef struct {
      int          edge0;
      int          first_edge;
@@ -59,7 +59,7 @@
      bit          malformed;
      bit [63:0]   header;
      bit [1023:0] payload;
-@@ -345,14 +346,24 @@
+@@ -357,14 +358,24 @@
          histories[i].reserve();
      endfunction
  
@@ -85,7 +85,7 @@
      endfunction
  
      // a malformed packet is known at the beat that breaks the framing
-@@ -360,10 +371,11 @@
+@@ -372,10 +383,11 @@
        queued_packet_t q;
        q.edge0      = cycle;
        q.first_edge = first_edge;
@@ -98,7 +98,7 @@
        foreach (histories[i])
          histories[i].malformed_reserved(ended ? cycle + MALFORMED_FREE_WINDOW : -1);
      endfunction
-@@ -373,16 +385,30 @@
+@@ -385,16 +397,36 @@
          histories[i].malformed_ended(cycle + MALFORMED_FREE_WINDOW);
      endfunction
  
@@ -110,7 +110,7 @@
 -      while (queued.size() > 0 && queued[0].edge0 + DECISION_EDGE <= cycle) begin
 -        queued_packet_t q;
 -        q = queued.pop_front();
--        fork_point(q.first_edge);
+-        fork_point(q.first_edge, q.edge0);
 -        foreach (histories[i])
 -          if (q.malformed)
 -            histories[i].malformed_counted();
@@ -119,12 +119,18 @@
 +      while (queued.size() > 0 && queued[0].count_edge <= cycle) begin
 +        int group_edge;
 +        int latest_first;
++        int latest_edge0;
 +        group_edge   = queued[0].count_edge;
 +        latest_first = queued[0].first_edge;
++        latest_edge0 = queued[0].edge0;
 +        foreach (queued[k])
-+          if (queued[k].count_edge == group_edge && queued[k].first_edge > latest_first)
-+            latest_first = queued[k].first_edge;
-+        fork_point(latest_first);
++          if (queued[k].count_edge == group_edge) begin
++            if (queued[k].first_edge > latest_first)
++              latest_first = queued[k].first_edge;
++            if (queued[k].edge0 > latest_edge0)
++              latest_edge0 = queued[k].edge0;
++          end
++        fork_point(latest_first, latest_edge0);
 +
 +        while (queued.size() > 0 && queued[0].count_edge == group_edge) begin
 +          queued_packet_t q;
@@ -148,7 +154,7 @@
    int           egress_first_edges[$];
    longint       seen_beats_in;
    longint       seen_packets;
-@@ -392,6 +393,7 @@
+@@ -394,6 +395,7 @@
            held_first_edge = cycle;
            if (s.in_last) begin
              seen_malformed++;
@@ -156,7 +162,7 @@
              scoreboard.malformed_started(cycle, 1'b1);
            end else begin
              framing = FRAME_SECOND;
-@@ -405,6 +407,7 @@
+@@ -407,6 +409,7 @@
              framing = FRAME_FIRST;
            end else begin
              seen_malformed++;
@@ -164,7 +170,7 @@
              scoreboard.malformed_started(held_first_edge, 1'b0);
              framing = FRAME_TAIL;
            end
-@@ -966,7 +969,7 @@
+@@ -968,7 +971,7 @@
  
    task automatic read_counters();
      bit [15:0] data;
@@ -173,7 +179,7 @@
        reg_read(8'(a), data);
    endtask
  
-@@ -1045,6 +1048,29 @@
+@@ -1047,6 +1050,29 @@
      source.send_packet(job, slot, version, worker, source.make_payload(mode), spacing - 2);
    endfunction
  
@@ -203,7 +209,7 @@
    function automatic void check_spacing(int from_index, int spacing);
      for (int i = from_index + 1; i < accept_edges.size(); i++)
        if (accept_edges[i] - accept_edges[i - 1] != spacing) begin
-@@ -1517,17 +1543,20 @@
+@@ -1538,17 +1564,20 @@
      source.send_packet(1, 87, 1'b0, 1, source.make_payload(1));
      wait_drain();
      reg_check(REG_ERRORS, 16'h0001);
@@ -225,7 +231,7 @@
      case_end();
    endtask
  
-@@ -1632,6 +1661,8 @@
+@@ -1653,6 +1682,8 @@
      int        id1;
      int        id2;
      longint    busy_mark;
@@ -234,7 +240,7 @@
  
      // frames for other nodes pass with the hop decremented and no effect
      case_begin("hop_counts");
-@@ -1667,22 +1698,29 @@
+@@ -1688,22 +1719,29 @@
      reg_check(REG_CONTROL, 16'h0000);
      reg_check(REG_RELEASE, 16'h0000);
      reg_check(REG_STATUS, 16'(EGRESS_CREDITS));
@@ -271,7 +277,7 @@
      reg_write(REG_JOB_BASE + 8'd30, 16'hffff);
      reg_write(REG_JOB_BASE + 8'd31, 16'hffff);
      reg_check(REG_JOB_BASE + 8'd30, 16'h1f01);
-@@ -1980,6 +2018,12 @@
+@@ -2025,6 +2063,12 @@
          source.send_packet(1, 30 + (p / 12) % 4, 1'b0, source.random_range(0, 3), source.make_payload(1), source.chance(80) ? 0 : 1);
        else
          source.send_packet(0, p % 8, 1'(source.random_range(0, 1)), 0, source.make_payload(0), source.chance(80) ? 0 : 1);
@@ -284,7 +290,7 @@
      end
    endtask
  
-@@ -2471,7 +2515,7 @@
+@@ -2540,7 +2584,7 @@
        end else if (action < 65) begin
          bit [7:0] address;
          case (source.random_range(0, 3))
@@ -293,7 +299,7 @@
            1:       address = REG_JOB_BASE + 8'(source.random_range(0, 31));
            2:       address = 8'(source.random_word());
            default: address = REG_STATUS;
-@@ -2521,6 +2565,10 @@
+@@ -2590,6 +2634,10 @@
    task automatic run_counters();
      bit [1023:0] payload;
      bit [15:0]   data;
@@ -304,7 +310,7 @@
  
      // A rule error and a malformed packet counted in one cycle count two.
      // One-beat packets right behind each dropped packet cover its decision.
-@@ -2535,6 +2583,7 @@
+@@ -2604,6 +2652,7 @@
      wait_drain();
      reg_check(REG_ERRORS, 16'd28);
      reg_check(REG_PACKETS, 16'd4);
@@ -312,7 +318,7 @@
      case_end();
  
      // A clear in the same cycle as an event leaves the counter at zero.
-@@ -2552,6 +2601,9 @@
+@@ -2621,6 +2670,9 @@
        reg_read(REG_ERRORS, data);
        if (data == 16'h0000 || data >= 16'd300)
          fail($sformatf("ERRORS reads %0d after a clear inside 300 malformed packets", data));
@@ -322,7 +328,7 @@
        for (int p = 0; p < 160; p++)
          case (p % 4)
            0:       source.send_packet(1, 52, 1'b0, 0, source.make_payload(1));
-@@ -2566,6 +2618,130 @@
+@@ -2635,6 +2687,130 @@
      end
      case_end();
  
@@ -453,7 +459,7 @@
      case_begin("counter_limits");
      set_job(1, 1'b1, 1, 16'h0101);
      reg_write(REG_CONTROL, 16'h0001);
-@@ -2849,7 +3025,7 @@
+@@ -2918,7 +3094,7 @@
  
      // every register reads its reset value
      reg_check(REG_STATUS, 16'(EGRESS_CREDITS));

@@ -19,6 +19,7 @@ package agg_scoreboard;
   localparam int FINALIZE_DELAY   = 12;
   localparam int ABANDON_DELAY    = 60;
   localparam int READ_LOOKBACK    = 12;
+  localparam int CORE_SETTLE      = 15;
   localparam int MAX_HISTORIES    = 200;
   localparam int PRINTED_PER_CASE = 3;
 
@@ -58,6 +59,7 @@ package agg_scoreboard;
     bit [15:0]      last_read;
 
     int             release_until;
+    int             access_edge;
     int             cycle;
     int             errors;
     int             case_errors;
@@ -75,6 +77,7 @@ package agg_scoreboard;
       last_read_known = 0;
       last_read       = '0;
       release_until   = -1;
+      access_edge     = 0;
       cycle           = 0;
       errors          = 0;
       case_errors     = 0;
@@ -191,14 +194,17 @@ package agg_scoreboard;
       dedupe();
     endfunction
 
-    function void fork_point(int first_edge);
+    // A packet whose second beat comes before the core takes accesses again
+    // after a core reset cannot see one.
+    function void fork_point(int first_edge, int edge0);
       int i;
       i = 0;
       while (i < events.size()) begin
         if (events[i].state == EV_CLOSING && first_edge > events[i].closed_at + 1) begin
           resolve(i);
         end else begin
-          split(events[i]);
+          if (edge0 >= access_edge)
+            split(events[i]);
           i++;
         end
       end
@@ -333,6 +339,12 @@ package agg_scoreboard;
       histories.delete();
       histories.push_back(merged);
       queued.delete();
+      access_edge = 1 << 30;
+    endfunction
+
+    // the core side waits out its settle count before it takes an access
+    function void core_resumed(int edge_index);
+      access_edge = edge_index + CORE_SETTLE;
     endfunction
 
     function void credit_returned();
@@ -377,7 +389,7 @@ package agg_scoreboard;
       while (queued.size() > 0 && queued[0].edge0 + DECISION_EDGE <= cycle) begin
         queued_packet_t q;
         q = queued.pop_front();
-        fork_point(q.first_edge);
+        fork_point(q.first_edge, q.edge0);
         foreach (histories[i])
           if (q.malformed)
             histories[i].malformed_counted();

@@ -357,8 +357,10 @@ module agg_slice_tb;
     end
     if (!sync1 || !sync2 || !sync3)
       core_resume_edge = -1;
-    else if (core_resume_edge < 0)
+    else if (core_resume_edge < 0) begin
       core_resume_edge = cycle;
+      scoreboard.core_resumed(cycle);
+    end
 
     scoreboard.decide();
 
@@ -1279,6 +1281,25 @@ module agg_slice_tb;
     read_counters();
     case_end();
 
+    // A newcomer to a complete copy is dropped and must not join it, whether
+    // its operand comes from each bypass stage or from the memory. A second
+    // job on the slot gives the newcomer, as row 5 needs a worker below n.
+    case_begin("newcomer_each_spacing");
+    set_job(10, 1'b1, 4, 16'h1010);
+    set_job(13, 1'b1, 32, 16'h1313);
+    for (int w = 4; w < 32; w++)
+      for (int spacing = 2; spacing <= 6; spacing += 2) begin
+        bit version;
+        version = 1'((w * 3 + spacing / 2) % 2);
+        for (int k = 0; k < 4; k++)
+          source.send_packet(10, 69, version, k, source.make_payload(1));
+        send_spaced(13, 69, version, w, 1, spacing);
+        send_spaced(13, 69, version, w, 1, 12);
+      end
+    wait_drain();
+    read_counters();
+    case_end();
+
     // stale copy with back-to-back packets, first one dropped or not (review R7)
     case_begin("stale_back_to_back");
     set_job(4, 1'b1, 2, 16'h0404);
@@ -1916,6 +1937,30 @@ module agg_slice_tb;
     read_counters();
     case_end();
 
+    // Each slot released in turn marks its own two copies stale and no
+    // other. Every copy holds an open round when its slot is released, and a
+    // duplicate sent after the last release must find every copy open.
+    case_begin("release_each_slot");
+    set_job(7, 1'b1, 2, 16'h0707);
+    reg_write(REG_CONTROL, 16'h0002);
+    for (int slot = 0; slot < 128; slot++)
+      for (int v = 0; v < 2; v++)
+        source.send_packet(7, slot, 1'(v), 0, source.make_payload(1));
+    for (int slot = 0; slot < 128; slot++) begin
+      for (int v = 0; v < 2; v++)
+        source.send_packet(7, slot, 1'(v), 0, source.make_payload(1));
+      wait_drain();
+      release_slot(slot);
+      for (int v = 0; v < 2; v++)
+        source.send_packet(7, slot, 1'(v), 1, source.make_payload(1));
+    end
+    for (int slot = 0; slot < 128; slot++)
+      for (int v = 0; v < 2; v++)
+        source.send_packet(7, slot, 1'(v), 1, source.make_payload(1));
+    wait_drain();
+    read_counters();
+    case_end();
+
     // A job restarted without a release keeps its open copy, so the new
     // round sums the old chunk and the worker's new chunk is a duplicate.
     case_begin("restart_without_release");
@@ -2053,6 +2098,30 @@ module agg_slice_tb;
     wait_core_running();
     reg_check(REG_JOB_BASE + 8'd7, 16'h3333);
     reg_check(REG_JOB_BASE + 8'd9, 16'h0000);
+    case_end();
+
+    // A write that opens during a core reset is taken only after the settle
+    // count, so the packets of the first cycles still find the job cleared.
+    case_begin("access_after_core_reset");
+    first = seen_results;
+    fork
+      core_reset_pulse(80);
+      begin
+        wait (rst_n == 1'b0);
+        wait_cycles(4);
+        reg_write(REG_JOB_BASE + 8'd14, 16'h0001);
+      end
+      begin
+        wait (rst_n == 1'b0);
+        for (int p = 0; p < 24; p++)
+          source.send_packet(7, 50, 1'b0, 0, source.make_payload(0));
+      end
+    join
+    wait_core_running();
+    wait_drain();
+    if (seen_results == first)
+      fail("the write during the core reset was never applied");
+    read_counters();
     case_end();
 
     // a core reset with every credit spent, then full rate (review R2)
