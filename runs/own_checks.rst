@@ -60,6 +60,14 @@ view read-back, GDS        the top cell renamed                             fail
 view writer, supply pins   a model whose VDD and VSS are already supply     fails, no plain input pin VDD
                            pins
 view read-back, no file    the shift SDC missing                            fails, names the file
+bench cases of the shared  mutants 0 and 15 of the review draws of 1.1;     fails in ``release_each_slot``, DUPLICATES
+logic                      mutant 19; mutant 99; the write of               ``01fe`` and ``01ff`` against ``0200``;
+                           ``access_after_core_reset`` changed to leave     fails in ``newcomer_each_spacing``, a
+                           the job disabled                                 unicast to the newcomer; fails in
+                                                                            ``access_after_core_reset``, results
+                                                                            before the settle count ends; fails,
+                                                                            ``the write during the core reset was
+                                                                            never applied``
 bench of release 1.1       the RTL of release 1.0, where 0x09 reads zero;   fails, ``register 09 reads 0000,
                            an earlier counter that did not saturate         expected 0018``; fails in
                                                                             ``malformed_limit``
