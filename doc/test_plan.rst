@@ -112,9 +112,9 @@ cycles later.
 ------------------------------
 
 The mutant draws of release 1.1 with seeds 1 to 3 left survivors in logic
-that both releases share. The cases in the table answer those that a legal
-scenario reaches. They are part of the bench of both releases, and no run is
-added.
+that both releases share. The cases in the table answer those that show at
+the ports inside the supported clock range. They are part of the bench of
+both releases, and no run is added.
 
 =======================  ==========  ===========================================================
 Case                     Test        Covers
@@ -210,7 +210,8 @@ outputs are zero at time 0, so a run that lost the option cannot pass.
 Five control mutants of the ring handshake are not caught by any run. What
 each changes at the ports needs a ``clk`` period beyond the ring period of
 4.0 ns, which is outside the supported range (interface specification,
-section 7.5). The table lists them.
+section 7.5). The table lists them by their numbers in the draws of release
+1.1. Release 1.0 draws the same five, with 103 numbered 102.
 
 ======  =======  =========================================================
 Mutant  Draw     Change

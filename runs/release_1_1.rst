@@ -87,7 +87,7 @@ Hold, worst                        +3.1 ps (FF)         +4.2 ps (FF)
 Clock insertion, SS and FF         291.9, 186.3 ps      293.0, 186.4 ps
 Register skew, SS and FF           50.1, 38.0 ps        49.4, 37.8 ps
 Macro clock lead at FF             60.9 ps              61.0 ps
-Clock slew at TT, worst pin        39.2 ps             39.2 ps
+Clock slew at TT, worst pin        39.2 ps              39.2 ps
 Timed endpoints                    35,010               35,074
 =================================  ===================  ===================
 
@@ -148,7 +148,8 @@ release run started again from release 1.0's final database.
   96 (``capture``) in the ring handshake, 15 (``release_slot[4]``) and 0
   (``release_applied``) in the slot release, and 19 (``stage_complete``) in
   the bitmap update. Eight faults put into a scratch copy of the new counter
-  by hand were all caught by the bench of 1.1.
+  by hand were all caught by the bench of 1.1. The record "Mutant draws of
+  releases 1.0 and 1.1" gives what answers each survivor since.
 - The ECO finds changed registers by simulation signatures; sign-off's
   equivalence check proves the result.
 - The macro timing, the macro power and the IR drop are estimates, because the

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. mutant_draws.rst    mutant draws of releases 1.0 and 1.1
+.. ============================================================================
+
+======================================
+Mutant draws of releases 1.0 and 1.1
+======================================
+
+1. Draws
+========
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. A mutant that a proof shows to change no output is replaced,
+and so is one set aside by rule. The default draw takes no seed, and the
+review draws take ``--seed 1``, ``2`` and ``3``. Every draw below ran with the
+bench of commit 0c4df1d, on release 1.0 (``signoff/agg_slice.toml``) and on
+release 1.1 after ``make eco-src`` (``signoff/agg_slice_1_1.toml``). One draw
+took 256 to 327 s, two at a time at low priority.
+
+2. Cause and fix
+================
+
+The review draws of release 1.1 had left seven survivors in logic that both
+releases share. Three of the bench's cases were too narrow for them. The
+release cases used a few slots, so a fault in the stale flag of one copy out of
+256 went unseen. The case ``errors`` reached row 5 of the slot rules through
+the bypass for one worker only. No case sent packets in the first cycles after
+a core reset while an access was waiting, and the model let such an access
+land at any packet after the reset.
+
+The bench now releases every slot in turn (``release_each_slot``), sends a
+newcomer for every worker from 4 to 31 at every bypass stage
+(``newcomer_each_spacing``), and sends packets across a core reset while a
+job table write waits (``access_after_core_reset``). The model lets no packet
+whose second beat comes within 15 cycles of the core's restart see an access
+(interface specification, section 9.1). Mutants 0 and 15 show in the
+DUPLICATES count that release_each_slot reads at its end, mutant 19 as a
+unicast to the newcomer, and mutant 99 as results for packets that must
+still find the job disabled. The other three survivors change the
+ports only with a ``clk`` period beyond the supported range and are listed in
+the test plan's limits with 90 and 98.
+
+The table gives each survivor of the review draws of 1.1, by its number
+there, and what answers it now.
+
+=======  ====  ==========================================  ==========================================
+Mutant   Seed  Change                                      Answer
+=======  ====  ==========================================  ==========================================
+15       1     ``release_slot[4]`` stuck at 0 in the       release_each_slot, caught in
+               compare of one copy's release               ``test=release,seed=5``
+99       1     ``core_settle[2]`` stuck at 0, a settle     access_after_core_reset, caught in the
+               count of 7 cycles                           core reset run
+103      1     a stalled release kept pending after its    test plan, section 4
+               request falls
+92       2     the access data loaded in every core cycle  test plan, section 4
+96       2     the access address loaded in every cycle    test plan, section 4
+               except at the capture
+0        3     ``release_applied`` stuck at 1 in the       release_each_slot, caught in
+               stale set of one copy                       ``test=release,seed=5``
+19       3     ``~stage_complete`` stuck at 1 for bit 9    newcomer_each_spacing, caught in
+               of the bypass bitmap                        ``test=slots,seed=1``
+=======  ====  ==========================================  ==========================================
+
+The figures of the review draws of 1.1 before and after the new cases are
+given in the table.
+
+====  =================  =================  ===================  ===================
+Seed  All, before        All, after         Control, before      Control, after
+====  =================  =================  ===================  ===================
+1     29 of 30           30 of 30           18 of 20             19 of 20
+2     30 of 30           30 of 30           18 of 20             18 of 20
+3     28 of 30           30 of 30           20 of 20             20 of 20
+====  =================  =================  ===================  ===================
+
+The reports read as follows for seed 1 of release 1.1, before and after:
+
+::
+
+  control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+  control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+  note: survivor 103 (control): agg_ring.sv:265: u_ring.request_sync stuck at 1
+        in 'release_stall & request_sync', in the logic of u_ring.access_pending
+
+3. Release 1.0
+==============
+
+The table gives the draws of release 1.0. A mutant's number depends on the
+RTL text, so the same change can carry another number than in release 1.1.
+
+=======  =======  ========  ================================================  ==============================
+Draw     All      Control   Survivors                                         Answer
+=======  =======  ========  ================================================  ==============================
+default  30 / 30  18 / 20   90, the request term that holds a stalled         test plan, section 4
+                            release inverted; 98, the access address loaded
+                            in every core cycle
+seed 1   30 / 30  19 / 20   102, stalled release kept pending after its       test plan, section 4
+                            request falls
+seed 2   30 / 30  18 / 20   92, access data loaded in every core cycle; 96,   test plan, section 4
+                            access address loaded in every cycle except the
+                            capture
+seed 3   30 / 30  20 / 20   none
+=======  =======  ========  ================================================  ==============================
+
+In seed 1 the settle count mutant is number 98 and is caught by the core reset
+run, and the release compare mutant 15 by the release run. In seed 3 mutant 0
+is caught by the release run and mutant 19 by the slots run.
+
+4. Release 1.1
+==============
+
+The table gives the draws of release 1.1.
+
+=======  =======  ========  ================================================  ==============================
+Draw     All      Control   Survivors                                         Answer
+=======  =======  ========  ================================================  ==============================
+default  30 / 30  18 / 20   90, the request term that holds a stalled         test plan, section 4
+                            release inverted; 98, the access address loaded
+                            in every core cycle
+seed 1   30 / 30  19 / 20   103, stalled release kept pending after its       test plan, section 4
+                            request falls
+seed 2   30 / 30  18 / 20   92, access data loaded in every core cycle; 96,   test plan, section 4
+                            access address loaded in every cycle except the
+                            capture
+seed 3   30 / 30  20 / 20   none
+=======  =======  ========  ================================================  ==============================
+
+In both releases the default draw set aside mutant 7 by rule and seed 2 set
+aside mutants 6 and 10, as before. Seeds 1 and 2 each replaced one control
+mutant that a proof showed to be equivalent.
+
+5. Bench
+========
+
+Bench and coverage passed on both releases with the bench of commit 0c4df1d.
+The table gives the figures.
+
+=======================  ===========  ===========
+Figure                   Release 1.0  Release 1.1
+=======================  ===========  ===========
+Runs passed              12 of 12     12 of 12
+Simulation, all runs     8.1 s        9.4 s
+Lines covered            100%         100%
+Branches covered         100%         100%
+=======================  ===========  ===========
+
+Built by hand with the RTL of 1.0, the bench of 1.1 still fails as before,
+with ``register 09 reads 0000, expected 0018`` in two_errors_one_cycle and
+with ``register 09 reads 0000, expected 0002`` in register_map.
+
+6. Not checked
+==============
+
+The surviving mutants 90, 92, 96, 98 and 103 (102 in release 1.0's seed 1)
+were not simulated with a core period beyond 4.0 ns, so the claim that only
+such a period shows them rests on the reading of the RTL in the test plan.
+Gate-level simulation and the other checks of sign-off did not run with the
+new bench.

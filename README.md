@@ -90,8 +90,12 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
   one, `malformed_count[6]` stuck at 1, which the workload run caught. They
   also left seven survivors outside the new code, in logic that release 1.0
   shares: four in the ring handshake, two in the slot release and one in the
-  bitmap update (runs/release_1_1.rst). The default draw holds none of them,
-  and they have no better test yet.
+  bitmap update (runs/release_1_1.rst). The default draw holds none of them.
+  The bench now catches the two in the slot release, the one in the bitmap
+  update and the shortened settle count after a core reset. The other three
+  show only with a core period outside the supported range and stand in the
+  test plan's limits beside 90 and 98. The record "Mutant draws of releases
+  1.0 and 1.1" gives all eight draws with the new bench.
 - Release 1.1: the ECO finds changed registers by simulation signatures, which
   can miss a change that shows in fewer than about one pattern in 10,000.
   Sign-off's equivalence check proves the result, so such a miss fails the
