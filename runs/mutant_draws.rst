@@ -150,8 +150,12 @@ with ``register 09 reads 0000, expected 0002`` in register_map.
 6. Not checked
 ==============
 
-The surviving mutants 90, 92, 96, 98 and 103 (102 in release 1.0's seed 1)
-were not simulated with a core period beyond 4.0 ns, so the claim that only
-such a period shows them rests on the reading of the RTL in the test plan.
+The claim that the surviving mutants 90, 92, 96, 98 and 103 (102 in release
+1.0's seed 1) show only with a core period beyond 4.0 ns rests on the reading
+of the RTL in the test plan. A slow core cannot confirm it. With
+``+test=ring_stall,handshake +seed=9`` at 8.0 and 16.0 ns the design without a
+mutant fails ring_reset_in_handshake_write and _read as well, as the interface
+specification (section 7.5) predicts, and so do mutants 92 and 96. At 4.0 ns
+all three pass.
 Gate-level simulation and the other checks of sign-off did not run with the
 new bench.
