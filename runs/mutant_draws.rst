@@ -21,7 +21,7 @@ took 256 to 327 s, two at a time at low priority.
 ================
 
 The review draws of release 1.1 had left seven survivors in logic that both
-releases share. Three of the bench's cases were too narrow for them. The
+releases share, because the bench was too narrow in three places. The
 release cases used a few slots, so a fault in the stale flag of one copy out of
 256 went unseen. The case ``errors`` reached row 5 of the slot rules through
 the bypass for one worker only. No case sent packets in the first cycles after
@@ -37,8 +37,8 @@ whose second beat comes within 15 cycles of the core's restart see an access
 DUPLICATES count that release_each_slot reads at its end, mutant 19 as a
 unicast to the newcomer, and mutant 99 as results for packets that must
 still find the job disabled. The other three survivors change the
-ports only with a ``clk`` period beyond the supported range and are listed in
-the test plan's limits with 90 and 98.
+ports only with a ``clk`` period beyond the supported range and are listed
+with 90 and 98 in the limits of the test plan (section 4).
 
 The table gives each survivor of the review draws of 1.1, by its number
 there, and what answers it now.
