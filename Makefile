@@ -31,7 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 OPENROAD = openroad -no_splash -exit
 
-.PHONY: eco-src eco-synth eco eco-final eco-gds eco-nets views-1.1 signoff-1.1 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
+.PHONY: eco-src eco-synth eco eco-final eco-gds eco-nets views-1.1 signoff-1.1 \
+        spare-place spare spare-final spare-gds spare-nets spare-distance views-1.2 signoff-1.2 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
         check-floorplan track-share ir-estimate clock-report check-top-layer early clean-flow \
         four-state slvt-share scan-flush views picture model signoff FORCE
 all: place
@@ -273,9 +274,10 @@ slvt-share: $(SLVT_ODB)
 
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 SCAN_OUT ?= $(BUILD)/scan_flush
+SCAN_SPARES ?=
 scan-flush: $(SCAN_ODB)
 	@mkdir -p $(CHECKS)
-	SCAN_FLUSH_ODB=$(SCAN_ODB) SCAN_FLUSH_OUT=$(SCAN_OUT) $(OPENROAD) scripts/scan_flush.tcl 2>&1 \
+	SCAN_FLUSH_ODB=$(SCAN_ODB) SCAN_FLUSH_OUT=$(SCAN_OUT) SCAN_FLUSH_SPARES='$(SCAN_SPARES)' $(OPENROAD) scripts/scan_flush.tcl 2>&1 \
 	  | tee $(CHECKS)/scan_flush.log
 	@grep -qE '^8 passed, 0 failed' $(CHECKS)/scan_flush.log
 
@@ -464,6 +466,104 @@ signoff-1.1: eco-gds eco-nets
 	    || { echo "signoff-1.1: $$target failed"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory views-1.1 || { echo "signoff-1.1: views-1.1 failed"; failed=1; }; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Release 1.2: spare cells, by an ECO on release 1.1
+# ------------------------------------------------------------------------------
+
+SPARE         := $(BUILD)/spare
+SPARE_FLOW    := $(SPARE)/flow
+SPARE_RESULTS := $(SPARE_FLOW)/results/asap7/agg_slice/base
+SPARE_LOGS    := $(SPARE_FLOW)/logs/asap7/agg_slice/base
+SPARE_REPORTS := $(SPARE_FLOW)/reports/asap7/agg_slice/base
+SPARE_STAMPS  := $(SPARE_FLOW)/stamps
+
+SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SPARE_FLOW) DONT_USE_CELLS='$(DONT_USE)' \
+             VERILOG_FILES='$(ECO_RTL)'
+
+$(SPARE_STAMPS)/%.scripts: FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/$*.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The spares are placed into release 1.1's final database as make
+# signoff-1.1 builds it
+spare-place: $(SPARE_RESULTS)/6_0_spare_placed.odb
+
+$(SPARE_RESULTS)/6_0_spare_placed.odb: $(ECO_RESULTS)/6_final.gds $(SPARE_STAMPS)/spare_cells.scripts
+	@mkdir -p $(SPARE_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(SPARE_RESULTS)/spare_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/spare_start.sdc
+	$(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spare_cells.tcl RUN_LOG_NAME_STEM=6_0_spare_cells
+	@grep -q '^spare_cells: written' $(SPARE_LOGS)/6_0_spare_cells.log
+
+# Tie nets routed with every start wire held, then spliced in
+spare: $(SPARE_RESULTS)/6_1_fill.odb
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_0_spare_placed.odb $(SPARE_STAMPS)/spare_route.scripts
+	$(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spare_route.tcl RUN_LOG_NAME_STEM=6_0_spare_route
+	@grep -q '^spare_route: written' $(SPARE_LOGS)/6_0_spare_route.log
+	cp $(SPARE_RESULTS)/spare_start.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+
+spare-final: $(SPARE_RESULTS)/6_final.odb
+
+$(SPARE_RESULTS)/6_final.odb: $(SPARE_RESULTS)/6_1_fill.odb $(STAMPS)/finishing.settings $(STAMPS)/finishing.scripts
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+	$(SPARE_ORFS) do-6_report
+
+spare-gds: $(SPARE_RESULTS)/6_final.gds
+
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.odb
+	$(SPARE_ORFS) do-gds
+	$(MAKE) --no-print-directory check-top-layer TOP_LAYER_GDS=$@ CHECKS=$(SPARE_FLOW)/checks
+
+# Nets whose wires differ from release 1.1's, by the final DEFs
+spare-nets: $(SPARE_RESULTS)/6_final.odb
+	tclsh eco/rerouted_nets.tcl $(ECO_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.def \
+	  $(SPARE_REPORTS)/spare_nets.rpt $(SPARE_REPORTS)/spare_rerouted.rpt
+
+# Every register within 40 um of a complete cluster. SPARE_LEAVE_OUT names a
+# cluster to leave out.
+SPARE_ODB ?= $(SPARE_RESULTS)/6_final.odb
+spare-distance: $(SPARE_ODB)
+	@mkdir -p $(SPARE_FLOW)/checks
+	SPARE_ODB=$(SPARE_ODB) $(OPENROAD) scripts/spare_distance.tcl 2>&1 | tee $(SPARE_FLOW)/checks/spare_distance.log
+	@grep -q '^spare_distance: PASS' $(SPARE_FLOW)/checks/spare_distance.log
+
+# The views of 1.2, read back like those of 1.0, their ports against release
+# 1.0's abstract, and the spares in the netlist
+SPARE_VIEWS := $(SPARE)/views
+views-1.2: $(SPARE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS=$(SPARE_VIEWS) VIEWS_ODB=$(SPARE_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(SPARE_RESULTS)/6_final.gds
+	@test -s $(VIEWS)/agg_slice.lef || { echo "views-1.2: no release 1.0 abstract in $(VIEWS)"; exit 1; }
+	@pins() { awk '/^ *PIN /{ on = 1 } on { print } /^ *END /{ if (on && $$2 == name) on = 0 } /^ *PIN /{ name = $$2 }' $$1; }; \
+	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(SPARE_VIEWS)/agg_slice.lef); then \
+	  echo "views-1.2: $$(pins $(SPARE_VIEWS)/agg_slice.lef | grep -c '^ *PIN ') pins equal to release 1.0's"; \
+	else echo "views-1.2: pins differ from release 1.0's"; exit 1; fi
+	@spares=$$(grep -cE '^ *[A-Za-z0-9_]+ spare_[0-9]+_' $(SPARE_VIEWS)/agg_slice.v); \
+	expected=$$(grep -c '^spare_[0-9]' $(SPARE_REPORTS)/spare_map.rpt); \
+	if [ "$$spares" -eq "$$expected" ] && [ "$$spares" -gt 0 ]; then echo "views-1.2: $$spares spare cells in the netlist"; \
+	else echo "views-1.2: $$spares spare cells in the netlist, $$expected in the spare map"; exit 1; fi
+
+# Every check of the sign-off command on the spare database, then the
+# project's own checks on it, the cluster distance among them
+SPARE_CHECK_FILES := CHECKS=$(SPARE_FLOW)/checks CLOCK_ODB=$(SPARE_RESULTS)/6_final.odb CLOCK_LOG=clock_report_1_2 \
+                     SLVT_ODB=$(SPARE_RESULTS)/6_final.odb SCAN_ODB=$(SPARE_RESULTS)/6_final.odb \
+                     TRACK_ODB=$(SPARE_RESULTS)/6_final.odb TOP_LAYER_GDS=$(SPARE_RESULTS)/6_final.gds \
+                     FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_OUT=$(SPARE)/four_state SCAN_OUT=$(SPARE)/scan_flush \
+                     SCAN_SPARES='spare_*'
+
+signoff-1.2: spare-gds spare-nets
+	@failed=0; \
+	signoff run signoff/agg_slice_1_2.toml --out build/signoff/agg_slice-1.2 $(SIGNOFF_FLAGS) || failed=1; \
+	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer spare-distance; do \
+	  $(MAKE) --no-print-directory $$target $(SPARE_CHECK_FILES) \
+	    || { echo "signoff-1.2: $$target failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory views-1.2 || { echo "signoff-1.2: views-1.2 failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------

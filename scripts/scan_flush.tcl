@@ -14,6 +14,55 @@ read_db $::env(SCAN_FLUSH_ODB)
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare flops join no chain by design. Each must take CLK, SE, SI and D from
+# a tie-low cell and drive nothing, and every spare is then taken out of this
+# session's copy before the chains are traced.
+set spare_pattern [expr {[info exists ::env(SCAN_FLUSH_SPARES)] ? $::env(SCAN_FLUSH_SPARES) : ""}]
+if {$spare_pattern ne ""} {
+  set spares {}
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]]} continue
+    lappend spares $inst
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach pin {CLK SE SI D} {
+      set net [[$inst findITerm $pin] getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        error "scan flush: spare flop [$inst getName] $pin is not tied low"
+      }
+    }
+    if {[[$inst findITerm QN] getNet] ne "NULL"} {
+      error "scan flush: spare flop [$inst getName] drives a net"
+    }
+    incr spare_flops
+  }
+  if {$spare_flops == 0} {
+    error "scan flush: no spare flop matches $spare_pattern"
+  }
+  foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  puts "scan flush: $spare_flops spare flops tied low, [llength $spares] spare cells left out"
+}
+
+# ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
 
