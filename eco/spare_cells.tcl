@@ -126,7 +126,7 @@ set given 0
 foreach region $regions {
   set share [expr {double($cluster_count) * [llength [dict get $cells $region]] / $start_cells}]
   set count [expr {max(1, int($share))}]
-  dict set shares $region [list $count [expr {$share - int($share)}]]
+  dict set shares $region [list $count [expr {max(0.0, $share - $count)}]]
   incr given $count
 }
 set remainders [lmap region $regions {list $region [lindex [dict get $shares $region] 1]}]

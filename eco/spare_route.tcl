@@ -230,5 +230,11 @@ foreach net $new_nets {
   }
 }
 
+set channel [open $::env(REPORTS_DIR)/spare_nets.rpt w]
+foreach net $new_nets {
+  puts $channel [$net getName]
+}
+close $channel
+
 odb::write_db $target_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "spare_route: written $::env(RESULTS_DIR)/6_1_fill.odb, [llength $new_nets] nets spliced"
