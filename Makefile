@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 OPENROAD = openroad -no_splash -exit
 
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-nets views-1.1 signoff-1.1 \
-        spare-place spare spare-final spare-gds spare-nets spare-distance views-1.2 signoff-1.2 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
+        spare-place spare spare-final spare-gds spare-nets spare-distance spare-cost views-1.2 signoff-1.2 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
         check-floorplan track-share ir-estimate clock-report check-top-layer early clean-flow \
         four-state slvt-share scan-flush views picture model signoff FORCE
 all: place
@@ -547,6 +547,21 @@ views-1.2: $(SPARE_RESULTS)/6_final.gds
 	expected=$$(grep -c '^spare_[0-9]' $(SPARE_REPORTS)/spare_map.rpt); \
 	if [ "$$spares" -eq "$$expected" ] && [ "$$spares" -gt 0 ]; then echo "views-1.2: $$spares spare cells in the netlist"; \
 	else echo "views-1.2: $$spares spare cells in the netlist, $$expected in the spare map"; exit 1; fi
+
+# What the spares cost: logic cells, their area and leakage at TT and SS, of
+# release 1.1 and of release 1.2, with the spares' own share
+spare-cost: $(SPARE_RESULTS)/6_final.odb
+	@mkdir -p $(SPARE_FLOW)/checks
+	@orfs_value() { $(ORFS) print-$$1 | sed -n "s/^$$1: //p"; }; \
+	macro_libs="$$(orfs_value ADDITIONAL_LIBS)"; \
+	for corner in TC:tt WC:ss; do \
+	  for odb in $(ECO_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.odb; do \
+	    LEAKAGE_ODB=$$odb LEAKAGE_CORNER=$${corner#*:} LEAKAGE_CELLS='spare_[0-9]*' \
+	    LEAKAGE_LIBS="$$(orfs_value $${corner%:*}_NLDM_LIB_FILES) $$macro_libs" \
+	      $(OPENROAD) scripts/leakage.tcl 2>&1 | grep '^leakage' || exit 1; \
+	  done; \
+	done | tee $(SPARE_FLOW)/checks/spare_cost.log
+	@! grep -q FAIL $(SPARE_FLOW)/checks/spare_cost.log
 
 # Every check of the sign-off command on the spare database, then the
 # project's own checks on it, the cluster distance among them

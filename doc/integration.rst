@@ -419,7 +419,61 @@ release 1.1 replace those of release 1.0 in the chip. Software that reads
 ERRORS sees no change, and software that reads 0x09 gets the malformed count
 from release 1.1 on.
 
-12. Open items
+12. Release 1.2
+===============
+
+Release 1.2 is release 1.1 with 600 spare cells in 40 clusters for
+metal-only fixes (plan, section 12). Function, register map, ports, pins,
+outline, clocks, resets, port budgets, scan chains and the power grid are
+those of release 1.1. ``make views-1.2`` writes the views of release 1.2
+into ``build/spare/views`` from the spare ECO's final database, reads each
+back, checks that the abstract's pins equal those of release 1.0, and checks
+that the netlist carries every spare of the spare map. The views of release
+1.2 replace those of release 1.1 in the chip.
+
+12.1 Spare map
+--------------
+
+The spare ECO writes ``spare_map.rpt`` into the reports of
+``build/spare/flow``, and runs/spare_map_1_2.txt keeps a copy. It lists every
+spare with its cluster, region, master, place, orientation and the tie net
+of its inputs. Spares are named ``spare_NN_FUNCTION_I`` (for example
+``spare_17_nand2_0``), the tie cells ``spare_NN_tie_high`` and
+``spare_NN_tie_low``, and the tie nets after their tie cell. Every spare and
+tie net is dont_touch, so that no repair in the flow takes them.
+
+12.2 Metal-only fix
+-------------------
+
+A fix takes the spares of the cluster nearest to the logic that it changes.
+Every register has a complete cluster within 40 um. In the database, a fix
+is made as follows:
+
+1. Each input that the fix uses is disconnected from its tie net and
+   connected to its new net. Inputs that the fix leaves unused stay on their
+   tie net, and an input that needs a constant keeps or takes the tie net of
+   that value.
+2. A spare flop that joins the logic takes its clock from the nearest leaf
+   net of the same clock source (a clock leaf net is named ``clknet_*``), its
+   SE from the nearest net of the scan-enable tree, and its SI from the scan
+   output of a neighbouring flop, with its own QN driving what that flop's
+   QN drove in the chain. A flop left out of the chains keeps SE and SI on
+   tie-low, and the scan flush then shows its chain unchanged.
+3. The outputs of the used spares are connected. The old connections that the
+   fix replaces are cut.
+4. Only the changed nets are routed again, with every other wire held as in
+   the spare ECO (``eco/spare_route.tcl``), so the base layers and every
+   other wire stay as they are.
+
+After the fix, sign-off runs with a ``[frozen]`` table against release
+1.2's final database that keeps base_layers (every cell and fill cell in the
+same place), so that only metal and via masks change. The fix must then pass
+the equivalence check against its new RTL, timing in both modes at every
+corner with the spares' RVT delays, the clock report for a spare flop on a
+leaf, the scan flush if a spare flop joins a chain, and DRC and LVS on the
+new GDS.
+
+13. Open items
 ==============
 
 The block signs off (run full_3). The following items stay open for chip

@@ -608,3 +608,124 @@ are listed by name with the reason. Its goals bound cells_moved at 0 and
 cells_added at twice the synthesized delta, and record nets_rerouted. The
 project's own checks run on the ECO database as for release 1.0, and the
 views of 1.1 are compared with those of 1.0 pin by pin.
+
+12. Release 1.2
+===============
+
+12.1 Purpose
+------------
+
+Release 1.2 is release 1.1 with spare cells, so that a fix after tape-out can
+be made in the metal masks alone. Function, ports, clocks, scan chains and
+timing are those of release 1.1. The spares are placed by a scripted ECO on
+release 1.1's final database, and release 1.1's RTL, constraints and flow
+scripts are left as they are.
+
+12.2 Count and make-up
+----------------------
+
+The spares are set at about 1.5% of release 1.1's 39,167 placed standard
+cells (taps, fill and decap aside). They stand in 40 clusters of one make-up,
+13 spares and their own tie-high and tie-low cells, which gives 600 cells, or
+1.53%. The spares serve later fixes only and are not part of the design's
+size: the block has 39,167 placed cells without them and 39,767 with them,
+against the specification's estimate of about 48,000 (section 8).
+
+Every cell is RVT, the Vt of 19,316 of the 39,167 logic cells (LVT 14,186,
+SLVT 5,665). The registers of the design are LVT, so a fix that uses a spare
+flop must be timed with the RVT flop's delays. The library has no 2:1
+multiplexer, so the select is an AO22 with one of the cluster's inverters on
+the select. The cluster's make-up is given in the table.
+
+==============  ===================  =====  ===========  ==================================
+Function        Cell                 Count  Inputs tied  Use in a fix
+==============  ===================  =====  ===========  ==================================
+Scan flop       SDFHx1_ASAP7_75t_R   2      low          a missed register or pipeline stage
+2-input NAND    NAND2x1_ASAP7_75t_R  2      high         gating, decode
+2-input NOR     NOR2x1_ASAP7_75t_R   2      low          gating, decode
+Inverter        INVx2_ASAP7_75t_R    2      low          polarity, select complement
+AND-OR-invert   AOI21x1_ASAP7_75t_R  1      high         a term added to a condition
+OR-AND-invert   OAI21x1_ASAP7_75t_R  1      low          a term added to a condition
+XOR             XOR2x1_ASAP7_75t_R   1      low          compare, parity
+2:1 select      AO22x1_ASAP7_75t_R   1      high         a source select, with an inverter
+Strong buffer   BUFx12f_ASAP7_75t_R  1      low          a long net, a slew repair
+Tie-high        TIEHIx1_ASAP7_75t_R  1                   the high inputs of the cluster
+Tie-low         TIELOx1_ASAP7_75t_R  1                   the low inputs of the cluster
+==============  ===================  =====  ===========  ==================================
+
+A cluster takes 143 sites (7.72 um of row, 2.09 um2) and all 40 take
+83.4 um2. Every input is tied, the flops' CLK, SE, SI and D to tie-low, so a
+spare flop is not clocked and joins no chain. Outputs are left open. Both
+constants stay at hand in every cluster for the inputs that a fix leaves
+tied.
+
+12.3 Placement
+--------------
+
+The clusters stand where the logic is, in proportion to it. The floorplan is
+cut into the north band above the accumulator row, the four channels between
+the accumulator macro pairs, and the side of the bitmap macro (cells within
+10 um of it). Each region gets clusters in proportion to its logic cells by
+largest remainder, and at least one. The table gives the regions of release
+1.1 and their clusters.
+
+======================  ===========  =========  ========
+Region                  Logic cells  Registers  Clusters
+======================  ===========  =========  ========
+North band              26,649       4,904      27
+Channel 0               3,142        795        3
+Channel 1               2,672        671        3
+Channel 2               2,785        686        3
+Channel 3               3,115        806        3
+Beside the bitmap macro 804          80         1
+Total                   39,167       7,942      40
+======================  ===========  =========  ========
+
+A channel's clusters stand on its middle line, spread evenly over the height
+that its registers take. In the other regions the targets are the k-medians
+of the logic cells. Where a north-band register is more than 30 um from every
+target, the target of its group moves to the point that minimizes the
+group's farthest distance, because the medians follow the density and can
+leave a sparse corner (the ring node) out. The requirement is that every
+placed register of release 1.1 has a complete cluster within 40 um,
+Manhattan, from the register to the mean of the cluster's cell centres.
+
+Each cluster then goes to the nearest box of four rows by 5 um, within 8 um
+of its target, whose usable free sites are at least 1.6 times the cluster's
+width, which keeps it compact and its tie nets short. Sites under fill and
+decap cells are free. The tie cells are placed first at the middle of the
+box, then the other cells widest first, each at the nearest free place where
+its own M2 shapes meet no start wire, at least four of the row's six M2
+tracks are clear over its width, and each tied pin has two clear tracks over
+it. The tie cells need all six tracks clear to 0.3 um beyond their sides.
+These rules follow from the router's misses in runs spare12_1 to spare12_5
+(runs/spare12.rst). Every start cell stays where it is. Only the fill under a
+spare is removed, the rest of it is filled again, and each row is checked to
+be closed from end to end, so every n-well keeps its tap.
+
+12.4 Tie routing
+----------------
+
+The 80 tie nets are routed with every start wire held. The router cannot
+hold wires of regular nets, so it runs in a scratch session read from the
+placed DEF. There every start net becomes a special net whose segments, vias
+and patches are special wires, which the router treats as fixed. Global and
+detailed routing then route only the tie nets. Their wires are decoded in the
+scratch session and encoded again in the placed database, with layers, vias
+and pins taken by name. The placed database's own start wires are never
+touched, and a comparison of the final DEFs lists any start net whose wiring
+changed.
+
+12.5 Sign-off
+-------------
+
+Release 1.2 is signed off by ``signoff/agg_slice_1_2.toml``. It includes the
+same locked limits, names the RTL and bench of release 1.1 as its design, and
+takes the synthesis of release 1.1's patched RTL as the reference of the
+equivalence check. Its ``[frozen]`` table compares the final database with
+release 1.1's and keeps ports, pins, pin order, outline, placement, clock
+tree, netlist and logic, except the cells and nets named ``spare_*``. Its
+goals hold cells_moved at 0, cells_added at exactly 600, and nets_rerouted at
+most 80, the number of new tie nets. The project's own checks run on the 1.2
+database as for release 1.1, with the cluster distance of section 12.3
+measured by ``scripts/spare_distance.tcl``.
