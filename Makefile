@@ -543,7 +543,7 @@ views-1.2: $(SPARE_RESULTS)/6_final.gds
 	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(SPARE_VIEWS)/agg_slice.lef); then \
 	  echo "views-1.2: $$(pins $(SPARE_VIEWS)/agg_slice.lef | grep -c '^ *PIN ') pins equal to release 1.0's"; \
 	else echo "views-1.2: pins differ from release 1.0's"; exit 1; fi
-	@spares=$$(grep -cE '^ *[A-Za-z0-9_]+ spare_[0-9]+_' $(SPARE_VIEWS)/agg_slice.v); \
+	@spares=$$(grep -cE '^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_[0-9]+_' $(SPARE_VIEWS)/agg_slice.v); \
 	expected=$$(grep -c '^spare_[0-9]' $(SPARE_REPORTS)/spare_map.rpt); \
 	if [ "$$spares" -eq "$$expected" ] && [ "$$spares" -gt 0 ]; then echo "views-1.2: $$spares spare cells in the netlist"; \
 	else echo "views-1.2: $$spares spare cells in the netlist, $$expected in the spare map"; exit 1; fi

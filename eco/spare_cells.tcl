@@ -752,7 +752,7 @@ set tie_nets 0
 foreach cluster_record $clusters {
   lassign $cluster_record name region cx cy members
   foreach tie {high low} {
-    set net [odb::dbNet_create $block ${name}_tie_$tie]
+    set net [odb::dbNet_create $block ${name}_$tie]
     [[$block findInst ${name}_tie_$tie] findITerm [expr {$tie eq "high" ? "H" : "L"}]] connect $net
     dict set tie_net $tie $net
     incr tie_nets
@@ -898,7 +898,7 @@ foreach cluster_record $clusters {
     [lindex $member 0] setDoNotTouch 1
   }
   foreach tie {high low} {
-    [$block findNet ${name}_tie_$tie] setDoNotTouch 1
+    [$block findNet ${name}_$tie] setDoNotTouch 1
   }
 }
 
@@ -916,7 +916,7 @@ foreach cluster_record $clusters {
     lassign [$inst getLocation] x y
     puts $channel [format "%-24s %-8s %-9s %-22s %9.3f %9.3f %-6s %s" [$inst getName] $name $region \
       [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] \
-      [expr {$tie eq "" ? "-" : "${name}_tie_$tie"}]]
+      [expr {$tie eq "" ? "-" : "${name}_$tie"}]]
   }
 }
 close $channel

@@ -72,7 +72,7 @@ set held 0
 set held_shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[string match spare_*_tie_* [$net getName]]} {
+  if {[regexp {^spare_[0-9]+_(high|low)$} [$net getName]]} {
     lappend new_nets $net
     continue
   }
@@ -129,106 +129,154 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1
 
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  utl::error FLW 1142 "detailed routing of the tie nets stopped: $message"
-}
-set markers [regexp -all -inline {Number of violations = ([0-9]+)} $output]
-if {[llength $markers] == 0} {
-  utl::error FLW 1143 "no violation count in the router's output"
-}
-if {[lindex $markers end] != 0} {
-  utl::error FLW 1144 "[lindex $markers end] routing violations left on the tie nets"
-}
-foreach net $new_nets {
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 1145 "[$net getName] is not routed"
+proc route_new_nets {} {
+  global route_args new_nets
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1142 "detailed routing of the tie nets stopped: $message"
+  }
+  set markers [regexp -all -inline {Number of violations = ([0-9]+)} $output]
+  if {[llength $markers] == 0} {
+    utl::error FLW 1143 "no violation count in the router's output"
+  }
+  if {[lindex $markers end] != 0} {
+    utl::error FLW 1144 "[lindex $markers end] routing violations left on the tie nets"
+  }
+  foreach net $new_nets {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 1145 "[$net getName] is not routed"
+    }
   }
 }
-
-# The routed scratch DEF gives the new nets' patches
-write_def $::env(RESULTS_DIR)/6_0_spare_routed.def
-set patches [def_patches $::env(RESULTS_DIR)/6_0_spare_routed.def]
 
 # ------------------------------------------------------------------------------
 # Splice
 # ------------------------------------------------------------------------------
 
-# Each new net's wire is decoded here and encoded again in the placed
-# database, with its layers, vias and pins looked up there by name
-set target_db [odb::dbDatabase_create]
-odb::read_db $target_db $::env(RESULTS_DIR)/6_0_spare_placed.odb
-set target      [[$target_db getChip] getBlock]
-set target_tech [$target_db getTech]
-
+# Each new net's wire is decoded here and encoded again in a fresh copy of
+# the placed database, with its layers, vias and pins looked up there by name
 proc target_iterm {target iterm} {
   set inst [$target findInst [[$iterm getInst] getName]]
   return [$inst findITerm [[$iterm getMTerm] getName]]
 }
 
-foreach net $new_nets {
-  set target_net [$target findNet [$net getName]]
-  if {[$target_net getWire] ne "NULL"} {
-    utl::error FLW 1146 "[$net getName] already has a wire in the placed database"
-  }
-  set target_wire [odb::dbWire_create $target_net]
-  set decoder [odb::dbWireDecoder]
-  set encoder [odb::dbWireEncoder]
-  $decoder begin [$net getWire]
-  $encoder begin $target_wire
-  set ids [dict create]
-  set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
-  if {[llength $net_patches] != [decoded_patches [$net getWire]]} {
-    utl::error FLW 1152 "[$net getName]: [llength $net_patches] patches in the DEF, [decoded_patches [$net getWire]] in the wire"
-  }
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    set type [$decoder getWireType]
-    if {$op == $odb::dbWireDecoder_PATH} {
-      $encoder newPath [$target_tech findLayer [[$decoder getLayer] getName]] $type
-    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-      $encoder newPath [dict get $ids [$decoder getJunctionValue]] $type
-    } elseif {$op == $odb::dbWireDecoder_SHORT} {
-      $encoder newPathShort [dict get $ids [$decoder getJunctionValue]] \
-        [$target_tech findLayer [[$decoder getLayer] getName]] $type
-    } elseif {$op == $odb::dbWireDecoder_VWIRE} {
-      $encoder newPathVirtualWire [dict get $ids [$decoder getJunctionValue]] \
-        [$target_tech findLayer [[$decoder getLayer] getName]] $type
-    } elseif {$op == $odb::dbWireDecoder_POINT} {
-      dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$target_tech findVia [[$decoder getTechVia] getName]]
-      if {$via eq "NULL"} {
-        utl::error FLW 1147 "technology via [[$decoder getTechVia] getName] is not in the placed database"
+proc splice {patches path} {
+  global new_nets
+  set target_db [odb::dbDatabase_create]
+  odb::read_db $target_db $::env(RESULTS_DIR)/6_0_spare_placed.odb
+  set target      [[$target_db getChip] getBlock]
+  set target_tech [$target_db getTech]
+
+  foreach net $new_nets {
+    set target_net [$target findNet [$net getName]]
+    if {[$target_net getWire] ne "NULL"} {
+      utl::error FLW 1146 "[$net getName] already has a wire in the placed database"
+    }
+    set target_wire [odb::dbWire_create $target_net]
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    $decoder begin [$net getWire]
+    $encoder begin $target_wire
+    set ids [dict create]
+    set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
+    if {[llength $net_patches] != [decoded_patches [$net getWire]]} {
+      utl::error FLW 1152 "[$net getName]: [llength $net_patches] patches in the DEF, [decoded_patches [$net getWire]] in the wire"
+    }
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      set type [$decoder getWireType]
+      if {$op == $odb::dbWireDecoder_PATH} {
+        $encoder newPath [$target_tech findLayer [[$decoder getLayer] getName]] $type
+      } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+        $encoder newPath [dict get $ids [$decoder getJunctionValue]] $type
+      } elseif {$op == $odb::dbWireDecoder_SHORT} {
+        $encoder newPathShort [dict get $ids [$decoder getJunctionValue]] \
+          [$target_tech findLayer [[$decoder getLayer] getName]] $type
+      } elseif {$op == $odb::dbWireDecoder_VWIRE} {
+        $encoder newPathVirtualWire [dict get $ids [$decoder getJunctionValue]] \
+          [$target_tech findLayer [[$decoder getLayer] getName]] $type
+      } elseif {$op == $odb::dbWireDecoder_POINT} {
+        dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$target_tech findVia [[$decoder getTechVia] getName]]
+        if {$via eq "NULL"} {
+          utl::error FLW 1147 "technology via [[$decoder getTechVia] getName] is not in the placed database"
+        }
+        dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set via [$target findVia [[$decoder getVia] getName]]
+        if {$via eq "NULL"} {
+          utl::error FLW 1148 "via [[$decoder getVia] getName] is not in the placed database"
+        }
+        dict set ids [$decoder getJunctionId] [$encoder addVia $via]
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        $encoder addRect {*}[lrange [lindex $net_patches 0] 3 6]
+        set net_patches [lrange $net_patches 1 end]
+      } elseif {$op == $odb::dbWireDecoder_ITERM} {
+        $encoder addITerm [target_iterm $target [$decoder getITerm]]
+      } elseif {$op == $odb::dbWireDecoder_BTERM} {
+        $encoder addBTerm [$target findBTerm [[$decoder getBTerm] getName]]
+      } else {
+        utl::error FLW 1149 "[$net getName]: wire opcode $op is not taken over"
       }
-      dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      set via [$target findVia [[$decoder getVia] getName]]
-      if {$via eq "NULL"} {
-        utl::error FLW 1148 "via [[$decoder getVia] getName] is not in the placed database"
-      }
-      dict set ids [$decoder getJunctionId] [$encoder addVia $via]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      $encoder addRect {*}[lrange [lindex $net_patches 0] 3 6]
-      set net_patches [lrange $net_patches 1 end]
-    } elseif {$op == $odb::dbWireDecoder_ITERM} {
-      $encoder addITerm [target_iterm $target [$decoder getITerm]]
-    } elseif {$op == $odb::dbWireDecoder_BTERM} {
-      $encoder addBTerm [$target findBTerm [[$decoder getBTerm] getName]]
-    } else {
-      utl::error FLW 1149 "[$net getName]: wire opcode $op is not taken over"
+    }
+    $encoder end
+    if {[$target_wire count] != [[$net getWire] count]} {
+      utl::error FLW 1150 "[$net getName]: spliced wire differs from the routed one"
     }
   }
-  $encoder end
-  if {[$target_wire count] != [[$net getWire] count]} {
-    utl::error FLW 1150 "[$net getName]: spliced wire differs from the routed one"
+  odb::write_db $target_db $path
+  odb::dbDatabase_destroy $target_db
+}
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+# The router does not judge corner spacing against special nets, so each
+# routing is spliced into a copy of the placed database and checked there
+# (run spare12_8). A marker on a tie net becomes a blockage on its layer
+# for the next round, and the tie nets are routed again.
+set tech [[ord::get_db] getTech]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set candidate $::env(RESULTS_DIR)/6_0_spare_candidate.odb
+set markers_file $::env(REPORTS_DIR)/spare_markers.rpt
+set blockages 0
+for {set round 1} {1} {incr round} {
+  if {$round > 1} {
+    foreach net $new_nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_new_nets
+  write_def $::env(RESULTS_DIR)/6_0_spare_routed.def
+  splice [def_patches $::env(RESULTS_DIR)/6_0_spare_routed.def] $candidate
+
+  exec env SPARE_CHECK_ODB=$candidate SPARE_CHECK_OUT=$markers_file \
+    $openroad -no_splash -threads $::env(NUM_CORES) -exit [file join [file dirname [info script]] spare_check.tcl] \
+    > $::env(REPORTS_DIR)/6_0_spare_check_$round.log 2>@1
+  set channel [open $markers_file]
+  set markers [split [string trim [read $channel]] \n]
+  close $channel
+  utl::info FLW 1154 "round $round: [llength $markers] markers on the tie nets in the placed database"
+  if {[llength $markers] == 0} break
+  if {$round == 4} {
+    utl::error FLW 1155 "tie nets still break rules after $round rounds, see $markers_file"
+  }
+  foreach marker $markers {
+    lassign $marker layer x1 y1 x2 y2
+    odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+      [expr {$x1 - 100}] [expr {$y1 - 100}] [expr {$x2 + 100}] [expr {$y2 + 100}]
+    incr blockages
   }
 }
+file rename -force $candidate $::env(RESULTS_DIR)/6_1_fill.odb
+utl::info FLW 1156 "tie nets clean after $round rounds, with $blockages blockages"
 
 set channel [open $::env(REPORTS_DIR)/spare_nets.rpt w]
 foreach net $new_nets {
@@ -236,5 +284,4 @@ foreach net $new_nets {
 }
 close $channel
 
-odb::write_db $target_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "spare_route: written $::env(RESULTS_DIR)/6_1_fill.odb, [llength $new_nets] nets spliced"

@@ -76,6 +76,11 @@ ECO rows closed            the ECO's fill with the sites of removed gates   fail
 rerouted-net list          a DEF without a NETS section                     fails, names the file
 pins of the 1.1 views      release 1.0's abstract with ``ring_in[3]`` cut   fails, ``pins differ from release
                                                                             1.0's``
+spare cluster distance     the 1.2 database with cluster spare_38, the one  fails, ``u_result.out_last`` 67.3 um
+                           in the north-east corner, left out               from spare_39, over 40
+                           (``SPARE_LEAVE_OUT``)
+spare flops in scan flush  the 1.2 database with the SE of                  fails, ``spare flop spare_05_sdfh_0 SE
+                           ``spare_05_sdfh_0`` moved to a scan-enable net   is not tied low``
 =========================  ===============================================  ==========================================
 
 3. Not done

@@ -11,7 +11,8 @@ SS in the flow's own reading, before extraction, except for full_1, full_2
 and full_3, whose figures are sign-off's in the functional mode after
 extraction, and eco_1, whose figures come from the stage's own extraction. The eco11
 runs give the ECO stage's reading before routing, and eco11_3 the final
-report's, which matches it.
+report's, which matches it. The spare12 runs were not timed, and their DRC
+column holds the router's markers on the tie nets.
 A dash marks a figure that the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
@@ -50,6 +51,19 @@ eco11_3      ECO        +21.5    0.0       +5.5 FF    \-     0      35,622      
                                                                                 138 removed, routed clean
 release_1_1  ECO and    +21.5    0.0       +4.2 FF    \-     0      35,622      release 1.0 and 1.1 both SIGNOFF PASS,
              sign-off                                                           1.1 with the release bars too
+spare12_1    spare ECO  \-       \-        \-         \-     61     35,622      spares under start wires; router
+                                                                                stalled at 24 GB, stopped
+spare12_2    spare ECO  \-       \-        \-         \-     37     35,622      3 clear M2 tracks a cell; clusters
+                                                                                spread over up to 26 rows
+spare12_3    spare ECO  \-       \-        \-         \-     12     35,622      compact boxes, tie cells first
+spare12_4    spare ECO  \-       \-        \-         \-     2-8    35,622      4 tracks; a flop's M2 pin under a
+                                                                                start wire; stopped
+spare12_5    spare ECO  \-       \-        \-         \-     1      35,622      own M2 shapes clear; one short at a
+                                                                                tie hub
+spare12_6    spare ECO  \-       \-        \-         \-     0      35,622      tie hubs clear: 80 tie nets routed, no
+                                                                                start net changed
+spare12_7    spare ECO  \-       \-        \-         \-     0      35,622      region shares corrected; the release
+                                                                                scripts
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a
