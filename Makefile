@@ -502,9 +502,15 @@ $(SPARE_RESULTS)/6_0_spare_placed.odb: $(ECO_RESULTS)/6_final.gds $(SPARE_STAMPS
 # Tie nets routed with every start wire held, then spliced in
 spare: $(SPARE_RESULTS)/6_1_fill.odb
 
-$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_0_spare_placed.odb $(SPARE_STAMPS)/spare_route.scripts
-	$(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spare_route.tcl RUN_LOG_NAME_STEM=6_0_spare_route
-	@grep -q '^spare_route: written' $(SPARE_LOGS)/6_0_spare_route.log
+# Each round that leaves markers in the placed database blocks them for the
+# next; four rounds at most
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_0_spare_placed.odb $(SPARE_STAMPS)/spare_route.scripts \
+                               $(SPARE_STAMPS)/spare_check.scripts
+	rm -f $(SPARE_REPORTS)/spare_blockages.rpt
+	@for round in 1 2 3 4; do \
+	  $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spare_route.tcl RUN_LOG_NAME_STEM=6_0_spare_route_$$round || exit 1; \
+	  if grep -q '^spare_route: written' $(SPARE_LOGS)/6_0_spare_route_$$round.log; then exit 0; fi; \
+	done; echo "spare: tie nets still break rules after four rounds"; exit 1
 	cp $(SPARE_RESULTS)/spare_start.sdc $(SPARE_RESULTS)/6_1_fill.sdc
 
 spare-final: $(SPARE_RESULTS)/6_final.odb

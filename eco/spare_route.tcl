@@ -14,6 +14,22 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(RESULTS_DIR)/6_0_spare_placed.def
 
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+# Markers that an earlier round found in the placed database are blocked on
+# their layer, 0.1 um beyond their box
+set blockages_file $::env(REPORTS_DIR)/spare_blockages.rpt
+set blockages 0
+if {[file exists $blockages_file]} {
+  set channel [open $blockages_file]
+  foreach marker [split [string trim [read $channel]] \n] {
+    lassign $marker layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x1 - 100}] [expr {$y1 - 100}] [expr {$x2 + 100}] [expr {$y2 + 100}]
+    incr blockages
+  }
+  close $channel
+}
 
 # ------------------------------------------------------------------------------
 # Held nets
@@ -61,7 +77,6 @@ proc decoded_patches {wire} {
   return $count
 }
 
-set tech [[ord::get_db] getTech]
 set patches [def_patches $::env(RESULTS_DIR)/6_0_spare_placed.def]
 
 set path_iterator [odb::new_dbWirePathItr]
@@ -235,48 +250,35 @@ proc splice {patches path} {
 }
 
 # ------------------------------------------------------------------------------
-# Rounds
+# Check in the placed database
 # ------------------------------------------------------------------------------
 
-# The router does not judge corner spacing against special nets, so each
+# The router does not judge corner spacing against special nets, so the
 # routing is spliced into a copy of the placed database and checked there
-# (run spare12_8). A marker on a tie net becomes a blockage on its layer
-# for the next round, and the tie nets are routed again.
-set tech [[ord::get_db] getTech]
-set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+# (run spare12_8). Each marker on a tie net is added to the blockages, and
+# make runs the stage again.
+route_new_nets
+write_def $::env(RESULTS_DIR)/6_0_spare_routed.def
 set candidate $::env(RESULTS_DIR)/6_0_spare_candidate.odb
-set markers_file $::env(REPORTS_DIR)/spare_markers.rpt
-set blockages 0
-for {set round 1} {1} {incr round} {
-  if {$round > 1} {
-    foreach net $new_nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_new_nets
-  write_def $::env(RESULTS_DIR)/6_0_spare_routed.def
-  splice [def_patches $::env(RESULTS_DIR)/6_0_spare_routed.def] $candidate
+splice [def_patches $::env(RESULTS_DIR)/6_0_spare_routed.def] $candidate
 
-  exec env SPARE_CHECK_ODB=$candidate SPARE_CHECK_OUT=$markers_file \
-    $openroad -no_splash -threads $::env(NUM_CORES) -exit [file join [file dirname [info script]] spare_check.tcl] \
-    > $::env(REPORTS_DIR)/6_0_spare_check_$round.log 2>@1
-  set channel [open $markers_file]
-  set markers [split [string trim [read $channel]] \n]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set markers_file $::env(REPORTS_DIR)/spare_markers.rpt
+exec env SPARE_CHECK_ODB=$candidate SPARE_CHECK_OUT=$markers_file \
+  $openroad -no_splash -threads $::env(NUM_CORES) -exit [file join [file dirname [info script]] spare_check.tcl] \
+  > $::env(REPORTS_DIR)/6_0_spare_check.log 2>@1
+set channel [open $markers_file]
+set markers [split [string trim [read $channel]] \n]
+close $channel
+if {[llength $markers] > 0} {
+  set channel [open $blockages_file a]
+  puts $channel [join $markers \n]
   close $channel
-  utl::info FLW 1154 "round $round: [llength $markers] markers on the tie nets in the placed database"
-  if {[llength $markers] == 0} break
-  if {$round == 4} {
-    utl::error FLW 1155 "tie nets still break rules after $round rounds, see $markers_file"
-  }
-  foreach marker $markers {
-    lassign $marker layer x1 y1 x2 y2
-    odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
-      [expr {$x1 - 100}] [expr {$y1 - 100}] [expr {$x2 + 100}] [expr {$y2 + 100}]
-    incr blockages
-  }
+  puts "spare_route: [llength $markers] markers on the tie nets in the placed database, blocked for the next round"
+  exit
 }
 file rename -force $candidate $::env(RESULTS_DIR)/6_1_fill.odb
-utl::info FLW 1156 "tie nets clean after $round rounds, with $blockages blockages"
+utl::info FLW 1156 "tie nets clean in the placed database, with $blockages blockages"
 
 set channel [open $::env(REPORTS_DIR)/spare_nets.rpt w]
 foreach net $new_nets {

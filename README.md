@@ -31,6 +31,12 @@ malformed packets alone. It is made by a scripted functional ECO on release
 1.0's final database, and its own sign-off configuration ended in SIGNOFF
 PASS, with the release bars too (section Release 1.1 below).
 
+Release 1.2 is release 1.1 with 600 spare cells in 40 clusters, so that a
+later fix can be made in the metal masks alone. It is made by a scripted
+spare-cell ECO on release 1.1's final database that moves no start cell and
+routes no start net again, and its own sign-off configuration ended in
+SIGNOFF PASS, with the release bars too (section Release 1.2 below).
+
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
 of 46%. The RTL is frozen (RMW_DEPTH 4).
@@ -86,16 +92,12 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
 - The hold margin is small: +3.1 ps at FF after the repair on the routed
   database, which brings hold to the stage's 5 ps margin in its own reading.
 - Release 1.1: sign-off's default mutant draw puts no mutant on the new
-  counter or its read path. Three review draws (`--seed 1`, `2`, `3`) drew
-  one, `malformed_count[6]` stuck at 1, which the workload run caught. They
-  also left seven survivors outside the new code, in logic that release 1.0
-  shares: four in the ring handshake, two in the slot release and one in the
-  bitmap update (runs/release_1_1.rst). The default draw holds none of them.
-  The bench now catches the two in the slot release, the one in the bitmap
-  update and the shortened settle count after a core reset. The other three
-  show only with a core period outside the supported range and stand in the
-  test plan's limits beside 90 and 98. The record "Mutant draws of releases
-  1.0 and 1.1" gives all eight draws with the new bench.
+  counter or its read path. The review draws (`--seed 1`, `2`, `3`) drew one,
+  which the workload run caught. The seven survivors that they left in logic
+  that release 1.0 shares now meet new bench cases (four) or stand in the test
+  plan's limits beside 90 and 98 (three: 92, 96 and 103, which show only with
+  a core period outside the supported range). The default and review draws of
+  both releases are recorded in runs/mutant_draws.rst.
 - Release 1.1: the ECO finds changed registers by simulation signatures, which
   can miss a change that shows in fewer than about one pattern in 10,000.
   Sign-off's equivalence check proves the result, so such a miss fails the
@@ -103,6 +105,13 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
 - Release 1.1: the detailed router moved 75 start nets beside the new wires
   that the patch did not touch, one clock trunk of the slot-state unit among
   them (runs/eco11.rst).
+
+- Release 1.2: the spares are RVT, the Vt of most logic cells, while the
+  design's registers are LVT, so a fix that uses a spare flop must be timed
+  with its slower delays.
+- Release 1.2: the router does not judge corner spacing against the special
+  nets that hold the start wires, so the spare ECO checks each routing in the
+  placed database and routes around every marker (runs/release_1_2.rst).
 
 The design has one level, so no flat timing script is needed. The SDC sets no
 limit on clock-path slew, so no clock slew script of the project's own is
@@ -175,6 +184,11 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make eco-final`, `make eco-gds` | the final report and the GDS of the ECO database, under `build/eco/flow` |
 | `make signoff-1.1` | release 1.0's flow where it is not current, the ECO to GDS, the sign-off run of `signoff/agg_slice_1_1.toml`, the project's own checks on the ECO database, the rerouted-net list and the views of 1.1 |
 | `make views-1.1` | the views of release 1.1 under `build/eco/views`, each read back, with the abstract's pins compared to release 1.0's |
+| `make spare-place`, `make spare` | the spare clusters placed into release 1.1's final database, then the tie nets routed with every start wire held, under `build/spare/flow` |
+| `make spare-final`, `make spare-gds` | the final report and the GDS of the spare database |
+| `make spare-nets`, `make spare-distance`, `make spare-cost` | the nets whose wires differ from release 1.1's, the distance of every register to a complete cluster, and cells, area and leakage at TT and SS against release 1.1 |
+| `make signoff-1.2` | releases 1.0 and 1.1 where they are not current, the spare ECO to GDS, the sign-off run of `signoff/agg_slice_1_2.toml`, the project's own checks on the spare database and the views of 1.2 |
+| `make views-1.2` | the views of release 1.2 under `build/spare/views`, each read back, with the abstract's pins compared to release 1.0's and the spares counted in the netlist |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
