@@ -439,8 +439,9 @@ The spare ECO writes ``spare_map.rpt`` into the reports of
 spare with its cluster, region, master, place, orientation and the tie net
 of its inputs. Spares are named ``spare_NN_FUNCTION_I`` (for example
 ``spare_17_nand2_0``), the tie cells ``spare_NN_tie_high`` and
-``spare_NN_tie_low``, and the tie nets after their tie cell. Every spare and
-tie net is dont_touch, so that no repair in the flow takes them.
+``spare_NN_tie_low``, and their nets ``spare_NN_high`` and ``spare_NN_low``.
+Every spare and tie net is dont_touch, so that no repair in the flow takes
+them.
 
 12.2 Metal-only fix
 -------------------

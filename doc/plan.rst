@@ -716,6 +716,12 @@ and pins taken by name. The placed database's own start wires are never
 touched, and a comparison of the final DEFs lists any start net whose wiring
 changed.
 
+The router does not judge corner spacing against special nets, so each
+routing is also checked in a copy of the placed database with the router's
+own rule check, in a box 3 um around every cluster. A marker on a tie net
+becomes a blockage on its layer, and the tie nets are routed again in a new
+session, for four rounds at most (runs spare12_8 to spare12_10).
+
 12.5 Sign-off
 -------------
 

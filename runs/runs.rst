@@ -11,8 +11,9 @@ SS in the flow's own reading, before extraction, except for full_1, full_2
 and full_3, whose figures are sign-off's in the functional mode after
 extraction, and eco_1, whose figures come from the stage's own extraction. The eco11
 runs give the ECO stage's reading before routing, and eco11_3 the final
-report's, which matches it. The spare12 runs were not timed, and their DRC
-column holds the router's markers on the tie nets.
+report's, which matches it. The spare12 runs were not timed, except
+spare12_8, whose figures are sign-off's, and their DRC column holds the
+markers on the tie nets.
 A dash marks a figure that the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
@@ -62,8 +63,14 @@ spare12_5    spare ECO  \-       \-        \-         \-     1      35,622      
                                                                                 tie hub
 spare12_6    spare ECO  \-       \-        \-         \-     0      35,622      tie hubs clear: 80 tie nets routed, no
                                                                                 start net changed
-spare12_7    spare ECO  \-       \-        \-         \-     0      35,622      region shares corrected; the release
-                                                                                scripts
+spare12_7    spare ECO  \-       \-        \-         \-     0      35,622      region shares corrected
+spare12_8    spare ECO  +21.5    0.0       +3.5 FF    \-     1      35,622      first release run: sign-off fails
+             and                                                                routing and DRC on one M3 corner
+             sign-off                                                           that the router does not judge
+spare12_9    spare ECO  \-       \-        \-         \-     1      35,622      marker blocked in the same session;
+                                                                                same wire
+spare12_10   spare ECO  \-       \-        \-         \-     0      35,622      marker blocked in a new session: clean
+                                                                                in the placed database
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

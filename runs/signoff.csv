@@ -30,3 +30,18 @@ agg_slice-1.1,setup_slack_ns,0.021522
 agg_slice-1.1,synth_cells,33396
 agg_slice-1.1,timed_endpoints,35074
 agg_slice-1.1,wire_length_um,426871
+agg_slice-1.2,bench_cycles_per_packet,2
+agg_slice-1.2,bench_latency_cycles,5
+agg_slice-1.2,cell_area_um2,6328.23
+agg_slice-1.2,core_area_um2,35621.8
+agg_slice-1.2,die_area_um2,37294.2
+agg_slice-1.2,excepted_endpoints,102
+agg_slice-1.2,exceptions,16
+agg_slice-1.2,hold_slack_ns,0.003532
+agg_slice-1.2,max_delays_ns,0.943
+agg_slice-1.2,period_ns,0.943
+agg_slice-1.2,power_mw,41.4144
+agg_slice-1.2,setup_slack_ns,0.021527
+agg_slice-1.2,synth_cells,33396
+agg_slice-1.2,timed_endpoints,35074
+agg_slice-1.2,wire_length_um,427361

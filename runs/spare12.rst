@@ -2,9 +2,9 @@
 .. spare12.rst    spare-cell ECO runs of release 1.2
 .. ============================================================================
 
-==========================================
-Runs spare12_1 to spare12_7: spare cells
-==========================================
+===========================================
+Runs spare12_1 to spare12_10: spare cells
+===========================================
 
 1. Runs
 =======
@@ -101,9 +101,39 @@ was stopped to leave the machine to the release run, which runs every check.
 spare12_6 gave the side of the bitmap macro two clusters, because a region
 lifted to its one cluster still took a remainder. spare12_7 corrects the
 share, so that channel 1 gets its third cluster, and routed to 0 markers in
-the same four iterations (142, 41, 17, 0). The release run uses its scripts.
+the same four iterations (142, 41, 17, 0).
 
-6. Figures
+6. spare12_8 to spare12_10: a corner the router does not judge
+==============================================================
+
+spare12_8 is the first release run of 1.2, from the scripts of spare12_7
+with 8 threads. The router again ended at 0 markers, the DEF comparison found
+no start net changed, and sign-off passed 27 checks, the frozen table and
+every goal among them (cells_added 600, cells_moved 0, nets_rerouted 80).
+It failed routing and DRC on one spot::
+
+    fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt:
+        _06357_ and spare_12_tie_high_net at 203.499 82.410 um
+    fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (203.50, 82.41)
+
+A tie wire's M3 corner stood 16 nm from the M3 enclosure of a via of the
+start net ``_06357_``. The router's own check (``drt::check_drc``) finds the
+marker in the placed database, but not in the scratch session, where the
+start net is a special net: the router does not judge corner spacing against
+special nets. The final report had also renamed the tie nets, which shared
+their tie cell's name, to ``spare_NN_tie_high_net``.
+
+Fix: the route stage splices each routing into a copy of the placed database
+and runs the router's check around every cluster there
+(``eco/spare_check.tcl``). A marker on a tie net becomes a blockage on its
+layer. spare12_9 added the blockage in the same session and routed again, and
+the router gave the same wire, so the blockage was not read between its
+runs. spare12_10 starts a new session that reads the blockages before it
+routes, as make now does for up to four rounds, and its second round was
+clean in the placed database. Tie nets are now named ``spare_NN_high`` and
+``spare_NN_low``.
+
+7. Figures
 ==========
 
 The table gives each run's placement and the router's markers.
@@ -117,10 +147,13 @@ spare12_3   compact box, tie cells first          194, ..., 12         4 to 7 ro
 spare12_4   box of usable sites, 4 tracks         74, 29, 16, 2, 2-8   stopped, not ending
 spare12_5   own M2 shapes clear, 2 tracks a pin   130, 58, 27, 1, 1    one short at a tie hub
 spare12_6   tie hubs fully clear                  145, 36, 17, 0       clean, 0 start nets
-spare12_7   region shares corrected               142, 41, 17, 0       clean, release scripts
+spare12_7   region shares corrected               142, 41, 17, 0       clean in the scratch
+spare12_8   release run of spare12_7's scripts    142, 41, 17, 0       1 corner spacing marker
+spare12_9   marker blocked in the same session    142, 41, 17, 0       the same marker
+spare12_10  marker blocked in a new session       144, 41, 17, 0       clean in the database
 ==========  ====================================  ===================  ======================
 
-7. Not checked
+8. Not checked
 ==============
 
 The development runs were not taken through the whole sign-off. spare12_2,

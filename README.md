@@ -105,10 +105,13 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
 - Release 1.1: the detailed router moved 75 start nets beside the new wires
   that the patch did not touch, one clock trunk of the slot-state unit among
   them (runs/eco11.rst).
-
 - Release 1.2: the spares are RVT, the Vt of most logic cells, while the
   design's registers are LVT, so a fix that uses a spare flop must be timed
   with its slower delays.
+- Release 1.2: the clock report takes the spare flops' CLK pins, tied low,
+  for clock pins in its slew column, so its worst slew at FF (40.3 ps at
+  `spare_26_sdfh_1/CLK`) is a tie net's transition. Sign-off's clock slew
+  figure is 39.2 ps at TT, as for 1.1.
 - Release 1.2: the router does not judge corner spacing against the special
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
@@ -160,6 +163,54 @@ The views of 1.1 (`make views-1.1`) replace those of 1.0 at the chip, with
 the same pins. Release 1.1 is made from commit 7abb4ad
 (runs/release_1_1.rst).
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with spare cells, so that a fix after tape-out
+can be made in the metal masks alone (plan, section 12). Function, ports,
+clocks, scan chains and timing are those of release 1.1. 40 clusters of 15
+cells (two scan flops, two NAND2, two NOR2, two inverters, AOI21, OAI21,
+XOR2, an AO22 as 2:1 select, a BUFx12f, and their own tie-high and tie-low
+cells) stand where the logic is: 27 in the north band, 3 in each channel and
+1 beside the bitmap macro. Every register has a complete cluster within
+27.7 um, against the 40 um asked for. The spares serve later fixes only, so
+the block has 39,167 placed cells without them and 39,767 with them, against
+the specification's estimate of about 48,000.
+
+`make signoff-1.2` runs the spare ECO on release 1.1's final database. It
+places the clusters in free sites with every start cell held, takes out fill
+under the spares alone and closes every row again, and routes the 80 tie
+nets in a scratch session where every start net is held as a special net.
+The tie wires are spliced into the placed database, checked there with the
+router's own rules, and routed again around any marker. Sign-off of 1.2
+(`signoff/agg_slice_1_2.toml`) includes the same locked limits, judges
+release 1.1's RTL and synthesis, and keeps ports, pins, pin order, outline,
+placement, clock tree, netlist and logic of release 1.1 in its `[frozen]`
+table, except the cells and nets named `spare_*`. runs/spare_map_1_2.txt
+lists every spare with its cluster, master and place, runs/spare12.png shows
+the clusters in magenta, and the integration notes (section 12) give the
+steps of a metal-only fix.
+
+The table gives release 1.2 against release 1.1, from sign-off's figures
+(runs/signoff.csv), the clock report and `make spare-cost`, in the release
+run (runs/release_1_2.rst).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 30 passed (`make signoff-1.1` in the release run of 1.2) | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record 17 of 17 |
+| Setup, worst mode and corner | +21.5 ps at SS | +21.5 ps at SS |
+| Hold, worst mode and corner | +4.2 ps at FF (shift) | +3.5 ps at FF (shift), 0.07% of the period lower |
+| Power (workload, TT, estimate) | 41.414 mW | 41.414 mW |
+| Clock insertion at SS and FF, cap 350 ps | 293.0 and 186.4 ps | 293.0 and 186.4 ps |
+| Logic cells, cell area | 39,167, 6,244.8 um2 | 39,767, 6,328.2 um2 (600 cells, 83.4 um2, 1.3% more) |
+| Leakage of the logic cells at TT and SS | 88.57 and 699.97 uW | 88.66 and 701.31 uW (spares 0.10 and 1.34 uW) |
+| Cells added, removed, moved, resized | | 600 (the plan's count), 0, 0, 0 |
+| Nets rerouted (nets_rerouted) | | 80, the new tie nets alone (bound 80); no start net changed |
+| Scan chains | 8 of 982 to 999, flush passed | the same chains, flush passed, 80 spare flops tied low |
+| Time to the verdict | 57 min from release 1.0's database | 40 min from release 1.1's database |
+
+The views of 1.2 (`make views-1.2`) replace those of 1.1 at the chip, with
+the same pins. Release 1.2 is made from commit 091f23f (runs/release_1_2.rst).
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
@@ -174,7 +225,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of release 1.0 and of release 1.1, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (17 minutes in the CI rehearsal of release 1.1, runs/release_1_1.rst) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of release 1.0 and of release 1.1, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (15 minutes in the CI rehearsal of release 1.2, runs/release_1_2.rst); release 1.2 has the function of release 1.1, so its function checks are those of 1.1 |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
