@@ -71,6 +71,9 @@ spare12_9    spare ECO  \-       \-        \-         \-     1      35,622      
                                                                                 same wire
 spare12_10   spare ECO  \-       \-        \-         \-     0      35,622      marker blocked in a new session: clean
                                                                                 in the placed database
+release_1_2  spare ECO  +21.5    0.0       +3.5 FF    \-     0      35,622      releases 1.0, 1.1 and 1.2 SIGNOFF PASS,
+             and                                                                1.2 with the release bars too
+             sign-off
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

@@ -112,6 +112,10 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
   for clock pins in its slew column, so its worst slew at FF (40.3 ps at
   `spare_26_sdfh_1/CLK`) is a tie net's transition. Sign-off's clock slew
   figure is 39.2 ps at TT, as for 1.1.
+- Release 1.2: eco/spare_route.tcl and eco/spare_cells.tcl repeat the routing
+  set-up and the fill code of the released ECO scripts, which stay as they
+  were released, and the k-medians step of eco/spare_cells.tcl repeats its
+  own nearest-centre search.
 - Release 1.2: the router does not judge corner spacing against the special
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
