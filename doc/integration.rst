@@ -495,4 +495,7 @@ integration.
 - Two control mutants of the ring handshake survive (18 of 20 caught, against
   a bar of 14). They change only what the interface specification leaves
   free (section 7.5).
+- Release 1.2: no metal-only fix has yet been made with the spares, so the
+  steps of section 12.2 have not been run. The spares are RVT, while the
+  registers are LVT.
 
