@@ -588,6 +588,24 @@ signoff-1.2: spare-gds spare-nets
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Release 1.3: STATUS bit SATURATED by a metal-only fix on release 1.2
+# ------------------------------------------------------------------------------
+
+METAL         := $(BUILD)/metal
+METAL_SRC     := $(METAL)/src
+METAL_PATCHES := $(sort $(wildcard eco/saturated/*.patch))
+
+# The RTL and bench of 1.3 are those of 1.1 with the patches of
+# eco/saturated applied. The copy is rewritten only where its content changes.
+metal-src: eco-src
+	@rm -rf $(METAL)/src.new
+	@mkdir -p $(METAL)/src.new $(METAL_SRC)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL)/src.new/
+	@for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL)/src.new < $$patch || exit 1; done
+	@rsync -rc --delete $(METAL)/src.new/ $(METAL_SRC)/
+	@rm -rf $(METAL)/src.new
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
