@@ -275,9 +275,10 @@ slvt-share: $(SLVT_ODB)
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 SCAN_OUT ?= $(BUILD)/scan_flush
 SCAN_SPARES ?=
+SCAN_TAKEN  ?=
 scan-flush: $(SCAN_ODB)
 	@mkdir -p $(CHECKS)
-	SCAN_FLUSH_ODB=$(SCAN_ODB) SCAN_FLUSH_OUT=$(SCAN_OUT) SCAN_FLUSH_SPARES='$(SCAN_SPARES)' $(OPENROAD) scripts/scan_flush.tcl 2>&1 \
+	SCAN_FLUSH_ODB=$(SCAN_ODB) SCAN_FLUSH_OUT=$(SCAN_OUT) SCAN_FLUSH_SPARES='$(SCAN_SPARES)' SCAN_FLUSH_TAKEN='$(SCAN_TAKEN)' $(OPENROAD) scripts/scan_flush.tcl 2>&1 \
 	  | tee $(CHECKS)/scan_flush.log
 	@grep -qE '^8 passed, 0 failed' $(CHECKS)/scan_flush.log
 
@@ -604,6 +605,147 @@ metal-src: eco-src
 	@for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL)/src.new < $$patch || exit 1; done
 	@rsync -rc --delete $(METAL)/src.new/ $(METAL_SRC)/
 	@rm -rf $(METAL)/src.new
+
+METAL_FLOW    := $(METAL)/flow
+METAL_RESULTS := $(METAL_FLOW)/results/asap7/agg_slice/base
+METAL_LOGS    := $(METAL_FLOW)/logs/asap7/agg_slice/base
+METAL_REPORTS := $(METAL_FLOW)/reports/asap7/agg_slice/base
+METAL_STAMPS  := $(METAL_FLOW)/stamps
+METAL_RTL     := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
+
+# The operations of the fix, and the masks that it may change: V1 to V4 and
+# M2 to M5. M1, V5, M6, V6 and M7 stay as release 1.2 has them.
+METAL_SETTINGS := METAL_FIX=$(CURDIR)/eco/saturated_fix.txt METAL_BOTTOM_LAYER=M2 METAL_TOP_LAYER=M5
+
+METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(METAL_FLOW) DONT_USE_CELLS='$(DONT_USE)' \
+             VERILOG_FILES='$(METAL_RTL)' $(METAL_SETTINGS)
+
+$(METAL_STAMPS)/synthesis.scripts: metal-src
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_RTL) $(FLOW_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_STAMPS)/edit.scripts: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum eco/metal_edit.tcl eco/saturated_fix.txt; echo '$(METAL_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_STAMPS)/route.scripts: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum eco/metal_route.tcl eco/held_routing.tcl eco/held_check.tcl; echo '$(METAL_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the 1.3 RTL with the settings of release 1.0. Only sign-off's
+# equivalence check reads it: the layout is release 1.2's, changed in metal.
+metal-synth: $(METAL_RESULTS)/1_synth.odb
+
+$(METAL_RESULTS)/1_synth.odb: $(STACK_STAMP) $(STAMPS)/synthesis.settings $(METAL_STAMPS)/synthesis.scripts
+	$(METAL_ORFS) clean_synth
+	$(METAL_ORFS) synth
+
+# The operations of eco/saturated_fix.txt on release 1.2's final database as
+# make signoff-1.2 builds it
+metal-edit: $(METAL_RESULTS)/6_0_metal_edit.odb
+
+$(METAL_RESULTS)/6_0_metal_edit.odb: $(SPARE_RESULTS)/6_final.gds $(METAL_STAMPS)/edit.scripts
+	@mkdir -p $(METAL_RESULTS)
+	cp $(SPARE_RESULTS)/6_final.odb $(METAL_RESULTS)/metal_start.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(METAL_RESULTS)/metal_start.sdc
+	$(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_edit.tcl RUN_LOG_NAME_STEM=6_0_metal_edit
+	@grep -q '^metal_edit: written' $(METAL_LOGS)/6_0_metal_edit.log
+
+# Changed nets routed with every other wire held, then spliced in. Each round
+# that leaves markers in the edited database blocks them for the next; four
+# rounds at most.
+metal: $(METAL_RESULTS)/6_1_fill.odb
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_0_metal_edit.odb $(METAL_STAMPS)/route.scripts
+	rm -f $(METAL_REPORTS)/metal_blockages.rpt
+	@for round in 1 2 3 4; do \
+	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route_$$round || exit 1; \
+	  if grep -q '^metal_route: written' $(METAL_LOGS)/6_0_metal_route_$$round.log; then exit 0; fi; \
+	done; echo "metal: changed nets still break rules after four rounds"; exit 1
+	cp $(METAL_RESULTS)/metal_start.sdc $(METAL_RESULTS)/6_1_fill.sdc
+
+metal-final: $(METAL_RESULTS)/6_final.odb
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb $(STAMPS)/finishing.settings $(STAMPS)/finishing.scripts
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	$(METAL_ORFS) do-6_report
+
+metal-gds: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb
+	$(METAL_ORFS) do-gds
+	$(MAKE) --no-print-directory check-top-layer TOP_LAYER_GDS=$@ CHECKS=$(METAL_FLOW)/checks
+
+# Nets whose wires differ from release 1.2's, by the final DEFs, against the
+# plan's list
+metal-nets: $(METAL_RESULTS)/6_final.odb
+	tclsh eco/rerouted_nets.tcl $(SPARE_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def \
+	  $(METAL_REPORTS)/metal_nets.rpt $(METAL_REPORTS)/metal_rerouted.rpt
+
+# Spare map of 1.3: each spare taken or free, and the count by region
+metal-map: $(METAL_RESULTS)/6_final.odb
+	@mkdir -p $(METAL_FLOW)/checks
+	tclsh eco/metal_map.tcl $(SPARE_REPORTS)/spare_map.rpt $(METAL_RESULTS)/6_final.def $(METAL_REPORTS)/spare_map.rpt \
+	  | tee $(METAL_FLOW)/checks/metal_map.log
+	@grep -q '^metal_map: [0-9]* spares taken' $(METAL_FLOW)/checks/metal_map.log
+
+# Slack of each new path: setup at SS and hold at FF in the functional mode,
+# hold of the new scan links at FF in shift mode. METAL_TIMING_ODB picks the
+# database; before routing every net is estimated from placement.
+METAL_TIMING_ODB ?= $(METAL_RESULTS)/6_final.odb
+metal-timing: $(METAL_TIMING_ODB)
+	@mkdir -p $(METAL_FLOW)/checks
+	@for mode in func shift; do \
+	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal_timing.tcl RUN_LOG_NAME_STEM=metal_timing_$$mode \
+	    METAL_TIMING_ODB=$(abspath $(METAL_TIMING_ODB)) METAL_TIMING_MODE=$$mode \
+	    METAL_TIMING_SDC=$(CURDIR)/constraints/$$mode.sdc > /dev/null || exit 1; \
+	  grep '^metal_timing:' $(METAL_LOGS)/metal_timing_$$mode.log; \
+	done | tee $(METAL_FLOW)/checks/metal_timing_$(basename $(notdir $(METAL_TIMING_ODB))).log
+
+# What the fix costs: wire and vias of the changed nets before and after,
+# and the masks that hold their shapes
+metal-cost: $(METAL_RESULTS)/6_final.odb
+	@mkdir -p $(METAL_FLOW)/checks
+	tclsh eco/metal_cost.tcl $(SPARE_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def $(METAL_REPORTS)/metal_nets.rpt \
+	  | tee $(METAL_FLOW)/checks/metal_cost.log
+	@! grep -q FAIL $(METAL_FLOW)/checks/metal_cost.log
+
+# The views of 1.3, read back like those of 1.0, and their ports against
+# release 1.0's abstract
+METAL_VIEWS := $(METAL)/views
+views-1.3: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS=$(METAL_VIEWS) VIEWS_ODB=$(METAL_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(METAL_RESULTS)/6_final.gds
+	@test -s $(VIEWS)/agg_slice.lef || { echo "views-1.3: no release 1.0 abstract in $(VIEWS)"; exit 1; }
+	@pins() { awk '/^ *PIN /{ on = 1 } on { print } /^ *END /{ if (on && $$2 == name) on = 0 } /^ *PIN /{ name = $$2 }' $$1; }; \
+	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(METAL_VIEWS)/agg_slice.lef); then \
+	  echo "views-1.3: $$(pins $(METAL_VIEWS)/agg_slice.lef | grep -c '^ *PIN ') pins equal to release 1.0's"; \
+	else echo "views-1.3: pins differ from release 1.0's"; exit 1; fi
+
+# Every check of the sign-off command on the fixed database, then the
+# project's own checks on it. The taken spares stay in the scan flush.
+METAL_TAKEN := $(shell awk '$$1 == "connect" || $$1 == "disconnect" { if ($$2 ~ /^spare_/) print $$2 }' \
+                 eco/saturated_fix.txt | sort -u)
+METAL_CHECK_FILES := CHECKS=$(METAL_FLOW)/checks CLOCK_ODB=$(METAL_RESULTS)/6_final.odb CLOCK_LOG=clock_report_1_3 \
+                     SLVT_ODB=$(METAL_RESULTS)/6_final.odb SCAN_ODB=$(METAL_RESULTS)/6_final.odb \
+                     TRACK_ODB=$(METAL_RESULTS)/6_final.odb TOP_LAYER_GDS=$(METAL_RESULTS)/6_final.gds \
+                     FOUR_STATE_RTL=$(METAL_SRC)/rtl FOUR_STATE_OUT=$(METAL)/four_state SCAN_OUT=$(METAL)/scan_flush \
+                     SCAN_SPARES='spare_*' SCAN_TAKEN='$(METAL_TAKEN)' SPARE_ODB=$(METAL_RESULTS)/6_final.odb
+
+signoff-1.3: metal-gds metal-nets metal-synth
+	@failed=0; \
+	signoff run signoff/agg_slice_1_3.toml --out build/signoff/agg_slice-1.3 $(SIGNOFF_FLAGS) || failed=1; \
+	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer spare-distance \
+	              metal-map metal-timing metal-cost; do \
+	  $(MAKE) --no-print-directory $$target $(METAL_CHECK_FILES) \
+	    || { echo "signoff-1.3: $$target failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory views-1.3 || { echo "signoff-1.3: views-1.3 failed"; failed=1; }; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -96,9 +96,47 @@ if {[llength $macro_pins] == 0} {
 }
 set macro_names [lmap pin $macro_pins {get_full_name $pin}]
 
+# A register clock pin on a net that a tie cell drives belongs to an unused
+# spare flop. It is no clock pin and is counted apart. Every other register
+# clock pin must be reached by a clock, and those of clk give insertion and
+# skew.
+proc tied_off {pin} {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set clocked_names [dict create]
+foreach pin [all_registers -clock_pins -clock [all_clocks]] {
+  dict set clocked_names [get_full_name $pin] 1
+}
+set clk_names [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
+  dict set clk_names [get_full_name $pin] 1
+}
+set clock_pins {}
 set register_pins {}
+set tied_pins 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_full_name $pin] ni $macro_names} {
+  set name [get_full_name $pin]
+  if {$name in $macro_names} {
+    continue
+  }
+  if {[tied_off $pin]} {
+    incr tied_pins
+    continue
+  }
+  if {![dict exists $clocked_names $name]} {
+    lappend failures "register clock pin $name is reached by no clock"
+    continue
+  }
+  lappend clock_pins $pin
+  if {[dict exists $clk_names $name]} {
     lappend register_pins $pin
   }
 }
@@ -108,19 +146,26 @@ foreach pin [all_registers -clock_pins] {
 # ------------------------------------------------------------------------------
 
 puts "\nClock $clock_name, parasitics $source, [llength $register_pins] register and\
-[llength $macro_pins] macro clock pins"
+[llength $macro_pins] macro clock pins, $tied_pins register clock pins tied off"
 puts [format "%-6s %9s %9s %9s %9s %9s %9s %9s %9s" scene registers earliest mean latest skew \
   macros earliest latest]
 set figures {}
 foreach scene [sta::scenes] {
   set register_early {}
   set register_late {}
+  set unclocked {}
   foreach pin $register_pins {
     lassign [arrival_window $pin $scene $clock_name] early late
-    if {$late ne ""} {
-      lappend register_early $early
-      lappend register_late $late
+    if {$late eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
     }
+    lappend register_early $early
+    lappend register_late $late
+  }
+  if {[llength $unclocked]} {
+    lappend failures "$scene: [llength $unclocked] register clock pins not reached by $clock_name,\
+      [lindex $unclocked 0] first"
   }
   if {[llength $register_late] == 0} {
     lappend failures "$scene: no register is reached by $clock_name"
@@ -178,7 +223,7 @@ set slew_limit 60.0
 foreach scene [sta::scenes] {
   set worst 0.0
   set worst_pin ""
-  foreach pin [concat $register_pins $macro_pins] {
+  foreach pin [concat $clock_pins $macro_pins] {
     set vertex [lindex [$pin vertices] 0]
     foreach transition {rise fall} {
       set slew [$vertex slew_scenes_string $transition [list [sta::find_scene $scene]] max 0 1]
@@ -203,6 +248,8 @@ foreach scene [sta::scenes] {
 # Verdict
 # ------------------------------------------------------------------------------
 
+dict set figures register_clock_pins [llength $clock_pins]
+dict set figures tied_clock_pins $tied_pins
 dict for {name value} $figures {
   puts [format "clock_report: figure %-20s %8s" $name $value]
 }

@@ -19,13 +19,21 @@ set block [ord::get_db_block]
 
 # Spare flops join no chain by design. Each must take CLK, SE, SI and D from
 # a tie-low cell and drive nothing, and every spare is then taken out of this
-# session's copy before the chains are traced.
+# session's copy before the chains are traced. Spares that a metal fix has
+# taken (SCAN_FLUSH_TAKEN) are logic like any other cell and stay in.
 set spare_pattern [expr {[info exists ::env(SCAN_FLUSH_SPARES)] ? $::env(SCAN_FLUSH_SPARES) : ""}]
+set taken [expr {[info exists ::env(SCAN_FLUSH_TAKEN)] ? $::env(SCAN_FLUSH_TAKEN) : ""}]
+foreach name $taken {
+  if {[$block findInst $name] eq "NULL"} {
+    error "scan flush: no taken spare $name"
+  }
+}
 if {$spare_pattern ne ""} {
   set spares {}
   set spare_flops 0
   foreach inst [$block getInsts] {
     if {![string match $spare_pattern [$inst getName]]} continue
+    if {[lsearch -exact $taken [$inst getName]] >= 0} continue
     lappend spares $inst
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     foreach pin {CLK SE SI D} {
@@ -59,7 +67,7 @@ if {$spare_pattern ne ""} {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
-  puts "scan flush: $spare_flops spare flops tied low, [llength $spares] spare cells left out"
+  puts "scan flush: $spare_flops spare flops tied low, [llength $spares] spare cells left out, [llength $taken] taken spares kept"
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,86 @@
+# ==============================================================================
+# metal_timing.tcl    slack of the paths that a metal fix makes
+# ==============================================================================
+
+# Run as an ORFS run script with METAL_TIMING_ODB, METAL_TIMING_MODE (func or
+# shift) and METAL_TIMING_SDC. A database whose changed nets are not routed
+# yet is timed with every net estimated from placement, a routed one with
+# extracted parasitics.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(METAL_TIMING_ODB)
+set block [ord::get_db_block]
+
+# Port budgets follow the built tree, as in sign-off's reading
+unset -nocomplain ::env(SCAN_INPUTS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(METAL_TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set routed 1
+foreach name {saturated_n saturated_next read_value9} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    set routed 0
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set source extracted
+} else {
+  estimate_parasitics -placement
+  set source "estimated from placement"
+}
+
+# ------------------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------------------
+
+# Each new path by its endpoint, with the check that binds it in this mode:
+# setup at the slow corner and hold at the fast one
+set mode $::env(METAL_TIMING_MODE)
+set paths {
+  func  max  saturated_d      {spare_24_sdfh_0/D}                    {}
+  func  max  read_data_9      {u_ring.read_data\[9\]$_DFFE_PP_/D}    read_value9
+  func  max  out_desc_29      {out_desc[29]}                         {}
+  func  min  saturated_d      {spare_24_sdfh_0/D}                    {}
+  func  min  read_data_9      {u_ring.read_data\[9\]$_DFFE_PP_/D}    read_value9
+  shift min  scan_into_spare  {spare_24_sdfh_0/SI}                   {}
+  shift min  scan_from_spare  {u_ring.release_waiting$_SDFFE_PP0P_/SI} {}
+}
+
+puts "\nmetal_timing: mode $mode, parasitics $source"
+set missing 0
+foreach {path_mode delay name endpoint through} $paths {
+  if {$path_mode ne $mode} continue
+  set scene [expr {$delay eq "max" ? "slow" : "fast"}]
+  set target [get_pins -quiet $endpoint]
+  if {$target eq ""} {
+    set target [get_ports -quiet $endpoint]
+  }
+  if {$target eq ""} {
+    puts "metal_timing: FAIL no endpoint $endpoint"
+    incr missing
+    continue
+  }
+  set arguments [list -to $target -path_delay $delay -scenes [list [sta::find_scene $scene]]]
+  if {$through ne "" && [get_nets -quiet $through] ne ""} {
+    lappend arguments -through [get_nets $through]
+  }
+  set found [find_timing_paths {*}$arguments]
+  if {[llength $found] == 0} {
+    puts "metal_timing: FAIL no path to $endpoint"
+    incr missing
+    continue
+  }
+  set slack [get_property [lindex $found 0] slack]
+  puts [format "metal_timing: %-5s %-3s %-16s %-6s slack %8.1f ps" $mode $delay $name $scene $slack]
+  report_checks {*}$arguments -fields {slew cap input_pins fanout} -digits 1
+}
+if {$missing} {
+  exit 1
+}
