@@ -54,17 +54,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=slots +seed=1",
+      "+test=slots,saturated_multicast,saturated_unicast,saturated_held +seed=1",
       "+test=ingress +seed=2",
-      "+test=credits +seed=3",
-      "+test=ring +seed=4",
+      "+test=credits,saturated_set_edge +seed=3",
+      "+test=ring,saturated_other_addresses +seed=4",
       "+test=release +seed=5",
-      "+test=core_reset,ring_reset,resets,handshake +seed=6",
+      "+test=core_reset,ring_reset,resets,handshake,saturated_core_reset +seed=6",
       "+test=ring_stall,handshake +seed=9 +period_ns=4.0",
       "+test=random_start +seed=10 +verilator+rand+reset+2",
       "+test=random +seed=11",
       "+test=random +seed=12",
-      "+test=counters"
+      "+test=counters,saturated_control_clear,saturated_clear_meets_set"
     ]
   },
   "spec": "doc/interface.rst",
