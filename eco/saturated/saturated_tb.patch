@@ -598,7 +598,7 @@
 +        continue;
 +      reg_read(8'(a), data);
 +      if (data[9])
-+        fail($sformatf("register %h reads %h with bit 9 set", a, data));
++        fail($sformatf("register %h reads %h with bit 9 set", 8'(a), data));
 +    end
 +    status_check(1'b1);
 +    case_end();
