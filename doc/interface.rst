@@ -250,6 +250,8 @@ two ring frames for one slice                     the second is refused with BUS
 core reset during a register access               applied before the reset, after it, or both; the reset
                                                   clears what was written before it (section 9.1)
 ring reset during a register access               the access is abandoned; it is applied once or not at all
+CONTROL bit 0 and a saturated result              the clear wins at a shared edge, and the result's second
+                                                  beat sets SATURATED again (section 8.4)
 ================================================  ===============================================================
 
 7. Register ring
@@ -370,16 +372,17 @@ Registers are 16 bits wide at 8-bit addresses. Unmapped addresses read zero and
 ignore writes. Counters count up, stop at 16'hFFFF and are cleared by CONTROL
 bit 0. A clear and an event in the same cycle leave the counter at zero. Two
 errors in one cycle count two in ERRORS. The table gives the map of release
-1.1.
+1.3.
 
 =========  ==========  ======  =====================================================
 Address    Name        Access  Fields
 =========  ==========  ======  =====================================================
 0x00       INFO        RO      3:0 RMW_DEPTH, 15:8 EGRESS_CREDITS
-0x01       CONTROL     WO      0 clear counters, 1 release every slot; reads zero
+0x01       CONTROL     WO      0 clear counters and SATURATED, 1 release every
+                               slot; reads zero
 0x02       RELEASE     WO      6:0 slot to release; reads zero
 0x03       STATUS      RO      7:0 egress credits free of reservation,
-                               8 a release is waiting
+                               8 a release is waiting, 9 SATURATED (section 8.4)
 0x04       PACKETS     RO      packets processed (section 4.1)
 0x05       ERRORS      RO      packets dropped as errors, malformed packets included
 0x06       DUPLICATES  RO      packets dropped as duplicates
@@ -390,7 +393,8 @@ Address    Name        Access  Fields
 0x41+2j    JOB_GROUP   RW      job j: 15:0 multicast group
 =========  ==========  ======  =====================================================
 
-Bits not listed read zero. A core reset clears the job table and the counters.
+Bits not listed read zero. A core reset clears the job table, the counters and
+SATURATED.
 
 ERRORS counts malformed packets together with the packets that rows 1 and 5
 of the slot rules drop (section 4.1). MALFORMED counts malformed packets only,
@@ -417,6 +421,30 @@ after the enable opens a released copy in the new job.
 A packet reads its job's entry once, when its second beat is accepted, and
 keeps the enable, n and group that it read.
 
+8.4 Saturation flag
+-------------------
+
+SATURATED (STATUS bit 9) is set when a result with the saturated field S set
+(section 5.1) has left the slice since the bit was last cleared. Software
+reads it to learn whether a lane of any round sent since then saturated. The
+bit exists from release 1.3. In releases 1.0 to 1.2 STATUS bit 9 reads zero.
+
+A result with S set sets SATURATED at the rising edge of ``clk`` that ends the
+cycle in which its first beat is on the port (edge 5 in section 10). A register
+read applied after that edge reads it set. The second beat sets it again at
+edge 6. Results with S clear, dropped packets and malformed packets leave it as
+it is. The bit stays set until one of the following clears it:
+
+- a write of CONTROL with bit 0 set, at the edge at which the core applies the
+  write, the same edge at which the counters clear;
+- a core reset, at the fourth rising edge of ``clk`` after ``rst_n`` falls,
+  when the logic behind the outputs is reset (section 9.1).
+
+A ring reset alone leaves SATURATED as it is. A clear and a set at the same
+edge leave the bit clear. Because both beats of a result set it, a clear at
+edge 5 of a result with S set is undone at edge 6, and only a clear at edge 6
+or later leaves the bit clear.
+
 9. Resets
 =========
 
@@ -434,7 +462,7 @@ reset alone:
 - empties the read-modify-write pipeline and drops a result between its beats;
 - marks every copy stale;
 - reloads the egress credit count with ``EGRESS_CREDITS``;
-- clears the job table and the counters;
+- clears the job table, the counters and SATURATED;
 - resets the core side of the register handshake.
 
 An access that is open when the core reset arrives is applied before the reset,
@@ -571,4 +599,8 @@ Release  Change
          malformed packets alone; in release 1.0 address 0x09 is unmapped
          and reads zero. Ports, memories, clocks and every other register
          are unchanged.
+1.3      STATUS bit 9 SATURATED (section 8.4), set by a result with S set
+         and cleared by CONTROL bit 0 and by a core reset; in releases 1.0
+         to 1.2 the bit reads zero. Ports, memories, clocks and every other
+         register are unchanged.
 =======  ==================================================================

@@ -143,6 +143,67 @@ first edge at which the core logic runs again (interface specification,
 section 9.1). In access_after_core_reset the packets before that point must
 be dropped as errors of a disabled job.
 
+2.3 Cases of release 1.3
+------------------------
+
+Release 1.3 adds SATURATED, STATUS bit 9 (interface specification, section
+8.4). The model keeps the bit beside the counters. A result with S set sets it
+at the edges of both its beats, and each of these edges is a point at which a
+clear can land before or after the set, as at a count edge. A read of STATUS
+must show the bit and the credit field as they were after one and the same
+edge. The table lists the cases that release 1.3 adds, each a test of its own.
+
+=========================  ==========  ===========================================================
+Test                       Run         Covers
+=========================  ==========  ===========================================================
+saturated_multicast        slots       a copy whose S is set by the second of three packets. The
+                                       bit reads clear until the multicast of the third sets it.
+saturated_unicast          slots       after a clear, a unicast from a cached copy with S clear
+                                       leaves the bit clear and one from a copy with S set sets it
+saturated_held             slots       120 packets with results of S clear, drops and malformed
+                                       packets leave the bit clear. After a saturated multicast,
+                                       three rounds of 90 such packets with reads, releases and
+                                       job table writes leave it set.
+saturated_set_edge         credits     a read of STATUS swept across the first beat of a saturated
+                                       multicast while the traffic manager returns one held credit
+                                       per cycle, so that the credit field tells the edge that the
+                                       read sampled. The sweep must read the bit both clear and set
+                                       inside the credit ramp.
+saturated_control_clear    counters    CONTROL written with bit 1 alone and with zero, and writes
+                                       to STATUS, RELEASE and PACKETS, leave the bit set. CONTROL
+                                       bit 0 clears it, alone and together with bit 1.
+saturated_core_reset       core_reset  a ring reset leaves the bit set. A core reset of minimum
+                                       length clears it, and so does one that cuts a saturated
+                                       result between its beats.
+saturated_clear_meets_set  counters    a clear swept one cycle at a time, twice over 16 offsets,
+                                       across the beats of a saturated unicast, with one-beat
+                                       packets counted on six consecutive edges around the beats
+saturated_other_addresses  ring        with the bit set, every address from 0x00 to 0xFF except
+                                       0x03 reads bit 9 zero. Job table entries hold every bit
+                                       except bit 9.
+=========================  ==========  ===========================================================
+
+In saturated_clear_meets_set, MALFORMED after each step gives the edge at
+which the clear landed. A clear at the first beat's edge must leave the bit
+set, because the second beat sets it again, and a clear at the second beat's
+edge must leave it clear. The sweep must land the clear on both edges. The
+random runs read STATUS among traffic whose sums saturate, and most cases read
+STATUS at their end, so the bit is checked throughout the bench.
+
+The new tests run after the tests of five existing runs, and the tests before
+them keep their seeds. The table lists the runs of release 1.3 that differ from
+those of section 2.
+
+=============================================================================  ========
+Plusargs                                                                       clk (ns)
+=============================================================================  ========
+``+test=slots,saturated_multicast,saturated_unicast,saturated_held +seed=1``   0.943
+``+test=credits,saturated_set_edge +seed=3``                                   0.943
+``+test=ring,saturated_other_addresses +seed=4``                               0.943
+``+test=core_reset,ring_reset,resets,handshake,saturated_core_reset +seed=6``  0.943
+``+test=counters,saturated_control_clear,saturated_clear_meets_set``           0.943
+=============================================================================  ========
+
 3. Reset cases
 ==============
 
