@@ -71,6 +71,30 @@ logic                      mutant 19; mutant 99; the write of               ``01
 bench of release 1.1       the RTL of release 1.0, where 0x09 reads zero;   fails, ``register 09 reads 0000,
                            an earlier counter that did not saturate         expected 0018``; fails in
                                                                             ``malformed_limit``
+saturated_multicast        a copy of the 1.3 RTL whose SATURATED keeps      fails, ``read of 03 returned 0010,
+                           its value and is never set                       expected one of 0210``
+saturated_unicast          SATURATED set by multicasts alone                fails after the unicast from the
+                                                                            saturated copy, ``read of 03 returned
+                                                                            0010, expected one of 0210``
+saturated_held             SATURATED loaded with each cycle's S in place    fails, ``read of 03 returned 0010,
+                           of holding it; SATURATED set by every result     expected one of 0210``; fails, ``read
+                           beat                                             of 03 returned 0210, expected one of
+                                                                            0010``
+saturated_set_edge         SATURATED set by the second beat alone           fails, ``read of 03 returned 0006,
+                                                                            expected one of 0004 0002 0003 0005
+                                                                            0206 0207 0208 0209``
+saturated_control_clear    the clear by CONTROL bit 0 left out              fails, ``read of 03 returned 0210,
+                                                                            expected one of 0010``
+saturated_core_reset       the core reset of SATURATED left out             fails after the core reset, ``read of
+                                                                            03 returned 0210, expected one of
+                                                                            0010``
+saturated_clear_meets_set  the set ahead of the clear                       fails, ``STATUS reads 0210 after a
+                                                                            clear at edge 1656 to 1656 of a result
+                                                                            whose first beat ends at 1655``
+saturated_other_addresses  SATURATED in bit 9 of JOB_CONFIG; SATURATED in   fails, ``read of 40 returned 1f01,
+                           bit 9 of every address whose low digit is 3      expected one of 1d01``; fails, ``read
+                                                                            of 13 returned 0200, expected one of
+                                                                            0000``
 ECO rows closed            the ECO's fill with the sites of removed gates   fails, FLW-1120 with 86 gaps named
                            left out, on the patched database of eco11_3
 rerouted-net list          a DEF without a NETS section                     fails, names the file
@@ -82,6 +106,10 @@ spare cluster distance     the 1.2 database with cluster spare_38, the one  fail
 spare flops in scan flush  the 1.2 database with the SE of                  fails, ``spare flop spare_05_sdfh_0 SE
                            ``spare_05_sdfh_0`` moved to a scan-enable net   is not tied low``
 =========================  ===============================================  ==========================================
+
+Each SATURATED case of release 1.3 ran alone (``+test=`` with its own name)
+on copies of the 1.3 RTL that each held one of the faults in its row, with the
+bench of commit 5eb1844.
 
 3. Not done
 ===========
