@@ -1,10 +1,10 @@
 .. ============================================================================
-.. mutant_draws.rst    mutant draws of releases 1.0 and 1.1
+.. mutant_draws.rst    mutant draws of releases 1.0, 1.1 and 1.3
 .. ============================================================================
 
-======================================
-Mutant draws of releases 1.0 and 1.1
-======================================
+===========================================
+Mutant draws of releases 1.0, 1.1 and 1.3
+===========================================
 
 1. Draws
 ========
@@ -12,10 +12,11 @@ Mutant draws of releases 1.0 and 1.1
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic. A mutant that a proof shows to change no output is replaced,
 and so is one set aside by rule. The default draw takes no seed, and the
-review draws take ``--seed 1``, ``2`` and ``3``. Every draw below ran with the
-bench of commit 0c4df1d, on release 1.0 (``signoff/agg_slice.toml``) and on
-release 1.1 after ``make eco-src`` (``signoff/agg_slice_1_1.toml``). One draw
-took 256 to 327 s, two at a time at low priority.
+review draws take ``--seed 1``, ``2`` and ``3``. The draws of sections 3 and 4
+ran with the bench of commit 0c4df1d, on release 1.0 (``signoff/agg_slice.toml``)
+and on release 1.1 after ``make eco-src`` (``signoff/agg_slice_1_1.toml``). One
+draw took 256 to 327 s, two at a time at low priority. Section 5 gives the
+draws of release 1.3.
 
 2. Cause and fix
 ================
@@ -128,11 +129,42 @@ In both releases the default draw set aside mutant 7 by rule and seed 2 set
 aside mutants 6 and 10, as before. Seeds 1 and 2 each replaced one control
 mutant that a proof showed to be equivalent.
 
-5. Bench
+5. Release 1.3
+==============
+
+The draws of release 1.3 ran with the bench of commit 9f64eea on
+``signoff/agg_slice_1_3.toml`` after ``make metal-src``, each as ``signoff run``
+with ``--only lock,design,bench,coverage,mutants``, two at a time at low
+priority. Lock, design, bench, coverage and mutants passed in every draw. The
+table gives each draw with its output folder and the time of its mutant check.
+
+=======  ==============================  =======  =======  =====  =========
+Draw     Output                          All      Control  Time   Survivors
+=======  ==============================  =======  =======  =====  =========
+default  ``build/signoff/tb13_default``  30 / 30  18 / 20  522 s  90, 98
+seed 1   ``build/signoff/tb13_seed1``    30 / 30  19 / 20  532 s  103
+seed 2   ``build/signoff/tb13_seed2``    30 / 30  18 / 20  437 s  92, 96
+seed 3   ``build/signoff/tb13_seed3``    30 / 30  20 / 20  372 s  none
+=======  ==============================  =======  =======  =====  =========
+
+The survivors are the control mutants of the ring handshake that the draws of
+release 1.1 left, with the same numbers and changes (section 4). They change
+the ports only with a ``clk`` period beyond the supported range and stand in
+the limits of the test plan, in its section 4. Release 1.3 leaves the
+handshake as it is.
+
+Seed 1 drew mutant 17, the hold term of SATURATED inverted
+(``saturated | result_saturated``), which the workload run caught. No other
+draw put a mutant on SATURATED or its read path. As in release 1.1, the default
+draw set aside mutant 7 by rule and seed 2 set aside mutants 6 and 10, and
+seeds 1 and 2 each replaced one control mutant that a proof showed to be
+equivalent.
+
+6. Bench
 ========
 
-Bench and coverage passed on both releases with the bench of commit 0c4df1d.
-The table gives the figures.
+Bench and coverage passed on releases 1.0 and 1.1 with the bench of commit
+0c4df1d. The table gives the figures.
 
 =======================  ===========  ===========
 Figure                   Release 1.0  Release 1.1
@@ -147,7 +179,26 @@ Built by hand with the RTL of 1.0, the bench of 1.1 still fails as before,
 with ``register 09 reads 0000, expected 0018`` in two_errors_one_cycle and
 with ``register 09 reads 0000, expected 0002`` in register_map.
 
-6. Not checked
+With the sources of commit 9f64eea, which adds the bench of release 1.3, bench
+and coverage passed on all three releases. Releases 1.0 and 1.1 ran ``--only
+bench,coverage`` with their own RTL and bench, which the patches of release 1.3
+leave as they are. The table gives the figures, release 1.3's from its default
+draw.
+
+=======================  ===========  ===========  ===========
+Figure                   Release 1.0  Release 1.1  Release 1.3
+=======================  ===========  ===========  ===========
+Runs passed              12 of 12     12 of 12     12 of 12
+Simulation, all runs     8.3 s        9.7 s        9.9 s
+Lines covered            100%         100%         100%
+Branches covered         100%         100%         100%
+=======================  ===========  ===========  ===========
+
+The runs of releases 1.0 and 1.1 wrote ``build/signoff/tb13_bench_1_0`` and
+``build/signoff/tb13_bench_1_1``. Release 1.3 covers 396 lines and 116
+branches, against 391 and 114 in release 1.1.
+
+7. Not checked
 ==============
 
 The claim that the surviving mutants 90, 92, 96, 98 and 103 (102 in release
@@ -158,4 +209,4 @@ mutant fails ring_reset_in_handshake_write and _read as well, as the interface
 specification (section 7.5) predicts, and so do mutants 92 and 96. At 4.0 ns
 all three pass.
 Gate-level simulation and the other checks of sign-off did not run with the
-new bench.
+new bench, nor with the bench of release 1.3.
