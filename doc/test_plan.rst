@@ -179,8 +179,8 @@ saturated_clear_meets_set  counters    a clear swept one cycle at a time, twice 
                                        across the beats of a saturated unicast, with one-beat
                                        packets counted on six consecutive edges around the beats
 saturated_other_addresses  ring        with the bit set, every address from 0x00 to 0xFF except
-                                       0x03 reads bit 9 zero. Job table entries hold every bit
-                                       except bit 9.
+                                       0x03 reads bit 9 zero. The job table is written with bit
+                                       9 clear and most other bits set.
 =========================  ==========  ===========================================================
 
 In saturated_clear_meets_set, MALFORMED after each step gives the edge at
