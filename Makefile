@@ -613,8 +613,9 @@ METAL_REPORTS := $(METAL_FLOW)/reports/asap7/agg_slice/base
 METAL_STAMPS  := $(METAL_FLOW)/stamps
 METAL_RTL     := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
 
-# The operations of the fix, and the masks that it may change: V1 to V4 and
-# M2 to M5. M1, V5, M6, V6 and M7 stay as release 1.2 has them.
+# The operations of the fix, and the layers that its wires may use: M2 to
+# M5, so that V5, M6, V6 and M7 stay as release 1.2 has them. M1 changes only
+# by the landing pads of vias on cell pins.
 METAL_SETTINGS := METAL_FIX=$(CURDIR)/eco/saturated_fix.txt METAL_BOTTOM_LAYER=M2 METAL_TOP_LAYER=M5
 
 METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \

@@ -21,15 +21,21 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set routed 1
-foreach name {saturated_n saturated_next read_value9} {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     set routed 0
+    break
   }
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(METAL_TIMING_ODB)]_metal_timing.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
   set source extracted
 } else {
   estimate_parasitics -placement
@@ -81,6 +87,50 @@ foreach {path_mode delay name endpoint through} $paths {
   puts [format "metal_timing: %-5s %-3s %-16s %-6s slack %8.1f ps" $mode $delay $name $scene $slack]
   report_checks {*}$arguments -fields {slew cap input_pins fanout} -digits 1
 }
+
+# ------------------------------------------------------------------------------
+# Clock leaf of the new flop
+# ------------------------------------------------------------------------------
+
+# Arrival of clk at a clock pin in one scene, latest over late paths, in ps
+proc late_arrival {pin scene} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    lassign [$path tag] index path_scene transition path_clock
+    if {$path_scene ne $scene || $path_clock ne "clk"} continue
+    set arrival [$path arrival]
+    if {$found eq "" || $arrival > $found} {
+      set found $arrival
+    }
+  }
+  $paths finish
+  return $found
+}
+
+if {$mode eq "func"} {
+  set leaf [get_nets clknet_leaf_0_clk]
+  report_net -digits 1 clknet_leaf_0_clk
+  foreach scene {slow fast} {
+    set others {}
+    set own ""
+    foreach pin [get_pins -of_objects $leaf -filter "direction==input"] {
+      set arrival [late_arrival $pin $scene]
+      if {$arrival eq ""} continue
+      if {[get_full_name $pin] eq "spare_24_sdfh_0/CLK"} {
+        set own [format %.1f [expr {$arrival * 1e12}]]
+      } else {
+        lappend others [expr {$arrival * 1e12}]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+    puts [format "metal_timing: leaf %-5s %2d other sinks %6.1f to %6.1f ps, mean %6.1f, new flop %s ps" \
+      $scene [llength $others] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others] $mean \
+      [expr {$own eq "" ? "-" : $own}]]
+  }
+}
+
 if {$missing} {
   exit 1
 }

@@ -98,8 +98,9 @@ set macro_names [lmap pin $macro_pins {get_full_name $pin}]
 
 # A register clock pin on a net that a tie cell drives belongs to an unused
 # spare flop. It is no clock pin and is counted apart. Every other register
-# clock pin must be reached by a clock, and those of clk give insertion and
-# skew.
+# clock pin must be reached by a clock. Those that clk reaches in a scene
+# give its insertion and skew there; the ring registers take ring_clk
+# through the clock mux in this mode.
 proc tied_off {pin} {
   foreach net [get_nets -quiet -of_objects $pin] {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
@@ -153,19 +154,12 @@ set figures {}
 foreach scene [sta::scenes] {
   set register_early {}
   set register_late {}
-  set unclocked {}
   foreach pin $register_pins {
     lassign [arrival_window $pin $scene $clock_name] early late
-    if {$late eq ""} {
-      lappend unclocked [get_full_name $pin]
-      continue
+    if {$late ne ""} {
+      lappend register_early $early
+      lappend register_late $late
     }
-    lappend register_early $early
-    lappend register_late $late
-  }
-  if {[llength $unclocked]} {
-    lappend failures "$scene: [llength $unclocked] register clock pins not reached by $clock_name,\
-      [lindex $unclocked 0] first"
   }
   if {[llength $register_late] == 0} {
     lappend failures "$scene: no register is reached by $clock_name"

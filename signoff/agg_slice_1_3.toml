@@ -24,11 +24,12 @@ gds   = "build/metal/flow/results/asap7/agg_slice/base/6_final.gds"
 [frozen]
 start  = "build/spare/flow/results/asap7/agg_slice/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7"]
+layers = ["V5", "M6", "V6", "M7"]
 except = ["spare_24_sdfh_0"]
 reason = """The fix joins the spare flop spare_24_sdfh_0 to the clock leaf clknet_leaf_0_clk, \
-so the tree gains this one sink. No cell is added, removed, moved or resized, and the \
-masks M1, V5, M6, V6 and M7 are left as release 1.2 has them."""
+so the tree gains this one sink. No cell is added, removed, moved or resized. The fix \
+changes the masks M1 to M5 and V1 to V4, M1 only by the landing pads of new vias on \
+cell pins, and leaves V5, M6, V6 and M7 as release 1.2 has them."""
 
 # No cell changes. The nets that the plan changes are the upper bound on the
 # nets whose wires differ.
