@@ -32,7 +32,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 OPENROAD = openroad -no_splash -exit
 
 .PHONY: eco-src eco-synth eco eco-final eco-gds eco-nets views-1.1 signoff-1.1 \
-        spare-place spare spare-final spare-gds spare-nets spare-distance spare-cost views-1.2 signoff-1.2 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
+        spare-place spare spare-final spare-gds spare-nets spare-distance spare-cost views-1.2 signoff-1.2 \
+        metal-src metal-synth metal-edit metal metal-final metal-gds metal-nets metal-map metal-timing metal-cost views-1.3 signoff-1.3 ci all stack check-stack synth floorplan place cts grt route eco final gds ci-flow ci-logs \
         check-floorplan track-share ir-estimate clock-report check-top-layer early clean-flow \
         four-state slvt-share scan-flush views picture model signoff FORCE
 all: place
@@ -752,8 +753,8 @@ signoff-1.3: metal-gds metal-nets metal-synth
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks of release 1.0 and of release 1.1 run beside the
-# flow through placement and its checks, the checks and the flow each on
+# Sign-off's function checks of releases 1.0, 1.1 and 1.3 run beside the flow
+# through placement and its checks (release 1.2 has the function of 1.1), the checks and the flow each on
 # cores of their own where the machine has enough. Every step runs; the
 # summary line counts them and any failure fails CI.
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -763,12 +764,14 @@ CI_CHECKS_PIN := $(if $(CI_FLOW_PIN),taskset -c 8-$(shell expr $(CI_CORES) - 1))
 
 ci:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src metal-src
 	@start=$$(date +%s); \
 	$(CI_CHECKS_PIN) signoff run signoff/agg_slice.toml --only $(CI_CHECKS) --out build/signoff/ci \
 	  > build/signoff/ci.log 2>&1 & checks=$$!; \
 	$(CI_CHECKS_PIN) signoff run signoff/agg_slice_1_1.toml --only $(CI_CHECKS) --out build/signoff/ci_1_1 \
 	  > build/signoff/ci_1_1.log 2>&1 & checks_1_1=$$!; \
+	$(CI_CHECKS_PIN) signoff run signoff/agg_slice_1_3.toml --only $(CI_CHECKS) --out build/signoff/ci_1_3 \
+	  > build/signoff/ci_1_3.log 2>&1 & checks_1_3=$$!; \
 	passed=0; failed=0; \
 	for target in check-stack place ci-logs check-floorplan track-share early; do \
 	  if $(CI_FLOW_PIN) $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
@@ -779,7 +782,9 @@ ci:
 	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.0 failed"; fi; \
 	if wait $$checks_1_1; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.1 failed"; fi; \
-	cat build/signoff/ci.log build/signoff/ci_1_1.log; \
+	if wait $$checks_1_3; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.3 failed"; fi; \
+	cat build/signoff/ci.log build/signoff/ci_1_1.log build/signoff/ci_1_3.log; \
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 

@@ -109,6 +109,19 @@ proc late_arrival {pin scene} {
   return $found
 }
 
+# Load of the tapped nets, the descriptor's QN net ahead of the out_desc[29]
+# port among them
+if {$mode eq "func"} {
+  foreach name {_00082_ _23927_ eco_net_23582 _23494_} {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set pins [llength [get_pins -of_objects $net]]
+    set pin_cap [sta::format_capacitance [$net pin_capacitance [sta::cmd_scene] max] 2]
+    set wire_cap [sta::format_capacitance [$net wire_capacitance [sta::cmd_scene] max] 2]
+    puts [format "metal_timing: net %-14s %2d pins, pin cap %6s fF, wire cap %6s fF" $name $pins $pin_cap $wire_cap]
+  }
+}
+
 if {$mode eq "func"} {
   set leaf [get_nets clknet_leaf_0_clk]
   report_net -digits 1 clknet_leaf_0_clk
