@@ -99,3 +99,30 @@ R17   Supply pins along whole M7 straps hide the      serious   Only the end seg
       block's M7 straps only at the block edges.                from that result within the track limits.       share in CI and in run full_1 (M6 10.8%,
                                                                                                                 M7 21.8%)
 ====  ==============================================  ========  ==============================================  ==========================================
+
+2. Release 1.3
+==============
+
+The metal-only fix of release 1.3 (plan, section 13) was checked in the same
+way before its nets were routed. The table gives its hazards, with the case
+that would fail, the fix and the run that covers it.
+
+====  ==============================================  ========  ==============================================  ==========================================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+R18   The tapped QN net of ``descriptor[29]`` also    minor     The tap is on the flop's QN net, ahead of the   ``make metal-timing`` (out_desc[29]
+      drives ``out_desc[29]``. Its new load and                 port's inverter and buffer, so the port's own   setup slack before and after) and
+      wire slow the port, whose output budget is                net keeps its load. The slack is timed before   sign-off's slack and port checks of 1.3
+      only 444 ps at SS.                                        routing and after, against release 1.2's.
+R19   The spare flop is RVT, the registers LVT.       minor     Every new path is timed with the RVT            ``make metal-timing``; sign-off's slack
+      Its clock-to-QN is slower, and a path timed               Liberty, at SS for setup and FF for hold,       check of 1.3 at SS, TT and FF in both
+      with the LVT flop would hide a miss.                      before routing and after.                       modes
+R20   The new flop joins a scan chain. Its SI         serious   The flop goes between two flops of its own      ``make metal-timing`` in shift mode;
+      link could miss hold at FF, and no buffer                 clock leaf, 1.5 um away, so the links are       sign-off's hold check of 1.3 at FF in
+      can be added to repair it.                                short and the skew small. Both links are timed  shift mode; the scan flush
+                                                                at FF before routing.
+R21   A long new wire can break an antenna rule,      minor     The kit's LEF carries no antenna rules, so no   sign-off's antenna check, which finds no
+      and no diode can be added.                                rule can be broken or checked. The longest      antenna rule in the kit (not applicable)
+                                                                changed net, ``_00082_``, grows from 78 to
+                                                                101 um.
+====  ==============================================  ========  ==============================================  ==========================================

@@ -474,7 +474,61 @@ corner with the spares' RVT delays, the clock report for a spare flop on a
 leaf, the scan flush if a spare flop joins a chain, and DRC and LVS on the
 new GDS.
 
-13. Open items
+13. Release 1.3
+===============
+
+Release 1.3 adds SATURATED, bit 9 of STATUS (address 0x03): a result that
+leaves with its saturated field S at 1 sets it, and CONTROL bit 0 or a core
+reset clears it (interface specification, section 8). Software can see that
+a lane of some sum overflowed on this port without reading every
+descriptor. Releases 1.0 to 1.2 read bit 9 of STATUS as 0. Ports, pins,
+outline, clocks, resets, port budgets, scan ports, the power grid and every
+other register are those of release 1.2, and the layout was changed in metal
+alone, by a fix with the spares of cluster spare_24 (plan, section 13).
+
+``make views-1.3`` writes the views of release 1.3 into ``build/metal/views``
+from the fixed database, reads each back and checks that the abstract's pins
+equal those of release 1.0. The views of release 1.3 replace those of
+release 1.2 in the chip. The netlist now carries the five taken spares as
+logic, and ``spare_map.rpt`` in the reports of ``build/metal/flow`` (copy in
+runs/spare_map_1_3.txt) marks every spare taken or free.
+
+13.1 What the fix found
+-----------------------
+
+The fix followed the steps of section 12.2. It found the following, which
+the next fix should take into account.
+
+1. Net names do not survive synthesis, so the nets to tap were found by
+   their logic function, by evaluating the netlist with the kit's Liberty
+   over all access addresses (``eco/net_function.py``).
+2. The masks that a fix changes are set by the old wires of the nets that it
+   cuts as well as by its new wires. Every net that could carry the new read
+   term was routed on M5 or M6, so the fix changes M5 and V4 although its new
+   wires would fit on M2 to M4. The layers of each candidate cut should be
+   read before the spares are chosen.
+3. Every new via on a cell pin adds an M1 landing pad, which sign-off's
+   frozen check counts as an M1 change, so M1 changes with any fix that
+   connects a cell.
+4. Each changed net is routed again whole. A tap on a small net ahead of a
+   buffer keeps the change small: the counters' clear was tapped ahead of its
+   BUFx5 (2 pins) and not after it (76 pins). The clock leaf that took the
+   new flop was routed again with its 40 sinks, and their mean arrival at SS
+   moved by 0.6 ps.
+5. Spares and tie nets are dont_touch, which blocks connection changes. The
+   edit clears it on the spares and nets that it touches and sets it again.
+6. The router missed one corner spacing against a held wire, which the check
+   in the fixed database found, and the second round cleared it, as in the
+   spare ECO.
+7. Sign-off's equivalence check matched the spare flop to the RTL register
+   without a rename.
+
+The project's own checks were changed for the fix. The clock report leaves
+out a register clock pin on a tie net, counts it apart, and fails on a
+register clock pin that no clock reaches. The scan flush keeps the taken
+spares (``SCAN_TAKEN``) in its simulation and leaves out the free ones.
+
+14. Open items
 ==============
 
 The block signs off (run full_3). The following items stay open for chip
@@ -495,7 +549,9 @@ integration.
 - Two control mutants of the ring handshake survive (18 of 20 caught, against
   a bar of 14). They change only what the interface specification leaves
   free (section 7.5).
-- Release 1.2: no metal-only fix has yet been made with the spares, so the
-  steps of section 12.2 have not been run. The spares are RVT, while the
-  registers are LVT.
+- The spares are RVT, while the registers are LVT, so a fix is timed with the
+  RVT delays. After release 1.3 the spares of cluster spare_24 are eight,
+  with one scan flop, no AOI21, no OAI21 and no inverter.
+- The kit's LEF carries no antenna rules, so the antenna check of a fix's
+  long new wires has nothing to judge.
 

@@ -735,3 +735,182 @@ goals hold cells_moved at 0, cells_added at exactly 600, and nets_rerouted at
 most 80, the number of new tie nets. The project's own checks run on the 1.2
 database as for release 1.1, with the cluster distance of section 12.3
 measured by ``scripts/spare_distance.tcl``.
+
+13. Release 1.3
+===============
+
+13.1 Change
+-----------
+
+Release 1.3 adds SATURATED, bit 9 of STATUS (interface specification,
+section 8). A result that leaves with its saturated field S at 1 sets the
+bit, and CONTROL bit 0 and a core reset clear it, with the clear winning at a
+shared edge. The RTL of 1.3 is a patch over 1.1's
+(``eco/saturated/saturated_rtl.patch``), and its bench a patch over 1.1's
+bench (``eco/saturated/saturated_tb.patch``). The register is written without
+an enable, because it must be built from a spare flop with its own
+next-state gates, and it takes no clock gate.
+
+The change is made as a metal-only fix on release 1.2's final database, as
+it would be made on wafers whose base layers are already processed. Every
+cell, its place and the fill stay as in release 1.2, and only wires and vias
+change. The fix is the list of connect and disconnect operations in
+``eco/saturated_fix.txt``.
+
+13.2 Spares taken
+-----------------
+
+The register file's read select and the counters' clear stand in the north
+band near (85, 150) um. Cluster spare_24, at (75.8 to 77.7, 141.5 to
+142.8) um, is the nearest cluster that holds every cell the fix needs. The
+ungated clock leaf ``clknet_leaf_0_clk`` has its buffer 3 um from it, and
+the scan neighbours ``u_ring.release_all`` and ``u_ring.release_waiting``
+stand 1.5 um away on that same leaf. The fix takes five of the cluster's 13
+spares, given in the table.
+
+=====================  ===================  ==========================================
+Spare                  Cell                 Role
+=====================  ===================  ==========================================
+spare_24_sdfh_0        SDFHx1_ASAP7_75t_R   SATURATED, held inverted on QN
+spare_24_aoi21_0       AOI21x1_ASAP7_75t_R  next state
+spare_24_inv_0         INVx2_ASAP7_75t_R    polarity of the counters' clear
+spare_24_oai21_0       OAI21x1_ASAP7_75t_R  read term, STATUS and SATURATED
+spare_24_inv_1         INVx2_ASAP7_75t_R    polarity of the read value's bit 9
+=====================  ===================  ==========================================
+
+13.3 Logic
+----------
+
+The tapped nets were found by evaluating the 1.2 netlist with the kit's
+Liberty functions over all 256 access addresses and random register states
+(``eco/net_function.py``). The address decode survives as a net of either
+polarity. Four single-load nets of the read path take the new term by an OR:
+``_23494_``, ``eco_net_23497``, ``eco_net_23498`` and ``_23171_``. The last
+feeds a buffer whose 16 other loads make other bits, and ``eco_net_23497``
+is routed on M6, so ``_23494_`` is cut. Four existing nets are tapped, given
+in the table.
+
+================  ======================================  ==========================================
+Net               Function in release 1.2                 Driver
+================  ======================================  ==========================================
+``_00082_``       not ``descriptor[29]``, the QN of the   ``u_result.descriptor[29]``, which drives
+                  S field's register                      ``out_desc[29]`` through ``_48598_``
+``_23927_``       not (core reset or CONTROL bit 0        AOI21 ``_44334_``, ahead of the BUFx5
+                  write), the counters' clear             that feeds the 80 counter flops
+``eco_net_23582`` access address is not 0x03              NAND2 ``eco_44738`` of release 1.1's ECO
+``_23494_``       read value bit 9 of every register      AND3 ``_43891_``, into input B1 of the
+                  but STATUS                              read-data select OA22 ``eco_44653``
+================  ======================================  ==========================================
+
+With the flop holding SATURATED inverted on QN (``saturated_n``), the new
+logic is:
+
+- ``counter_clear`` = not ``_23927_`` (spare_24_inv_0);
+- ``saturated_next`` = AOI21(``saturated_n``, ``_00082_``, ``counter_clear``),
+  which is (SATURATED or S) and not the clear (spare_24_aoi21_0), into the
+  flop's D;
+- ``read_value9_n`` = not ``_23494_`` (spare_24_inv_1);
+- ``read_value9`` = OAI21(``eco_net_23582``, ``saturated_n``,
+  ``read_value9_n``), which is ``_23494_`` or (address 0x03 and SATURATED)
+  (spare_24_oai21_0), into B1 of ``eco_44653`` in place of ``_23494_``.
+
+The select loads ``read_data[9]`` with B1 or B2 on a read and keeps it
+otherwise, so bit 9 of the read data gains SATURATED at address 0x03 and
+nowhere else. S is 1 only while a result is on the port, so the flop takes
+no ``out_valid``. Sign-off's equivalence check compares the fixed netlist with
+the synthesis of the 1.3 RTL.
+
+13.4 Cuts
+---------
+
+The fix cuts twelve tied inputs and two existing connections:
+
+- spare_24_sdfh_0 CLK, SE, SI and D from ``spare_24_low``;
+- spare_24_aoi21_0 A1, A2 and B from ``spare_24_high``;
+- spare_24_oai21_0 A1, A2 and B, spare_24_inv_0 A and spare_24_inv_1 A from
+  ``spare_24_low``;
+- ``u_ring.release_waiting`` SI from ``_00052_``, the QN of
+  ``u_ring.release_all``;
+- ``eco_44653`` B1 from ``_23494_``.
+
+Fourteen nets change: the four tapped nets, ``clknet_leaf_0_clk``,
+``scan_en_tree_0_237_net``, ``_00052_``, the tie nets ``spare_24_low`` and
+``spare_24_high``, and five new nets (``saturated_n``, ``saturated_next``,
+``counter_clear``, ``read_value9_n`` and ``read_value9``). This is the bound
+on nets_rerouted.
+
+13.5 Clock and scan
+-------------------
+
+The flop's CLK joins ``clknet_leaf_0_clk``, an ungated leaf of clk with 40
+sinks, and its SE joins ``scan_en_tree_0_237_net`` (16 sinks). The table
+gives the leaf's load and arrivals, estimated from placement on the edited
+database before routing (``make metal-timing`` with ``METAL_TIMING_ODB``
+on ``6_0_metal_edit.odb``).
+
+===========================  ==============  ==============
+Figure                       Release 1.2     Before routing
+===========================  ==============  ==============
+Sinks                        40              41
+Pin capacitance              13.5 fF         13.8 fF
+Sink arrivals, SS            295.4 to 298.8  295.5 to 299.0
+New flop's arrival, SS                       296.4 ps
+New flop against the mean                    -1.1 ps
+===========================  ==============  ==============
+
+The flop joins scan chain 2 between ``u_ring.release_all`` and
+``u_ring.release_waiting``, both on the same leaf. Chain 2 grows from 982 to
+983 flops, and the chains stay at 982 to 999 flops, within 1.8% of each
+other. The SDFH has only QN, so the chain after the new flop inverts once
+more, which the scan flush takes from the netlist.
+
+13.6 Masks
+----------
+
+Every wire of a changed net is routed again, with every other net's wiring
+held (section 12.4). The read select's bit 9 reaches the new logic only
+through nets that release 1.2 routed on M5 or M6 (``_23494_`` and
+``eco_net_23498`` on M5, ``eco_net_23497`` on M6), so cutting ``_23494_``
+changes M5 and V4. The changed nets are therefore routed on M2 to M5, and V5, M6, V6 and M7
+are frozen. M1 changes only by the landing pads of the new vias on cell pins,
+which sign-off's frozen check counts as M1 shapes.
+
+13.7 Timing
+-----------
+
+The table gives the slack of each new path, with the spares' RVT delays,
+estimated from placement before routing (``make metal-timing`` on
+``6_0_metal_edit.odb``, slow corner for setup, fast for hold, functional mode
+except the scan links), against release 1.2 where the path existed.
+
+=================================================  ===========  ==============
+Path                                               Release 1.2  Before routing
+=================================================  ===========  ==============
+``descriptor[29]`` and clear to SATURATED, setup                +405.1 ps
+SATURATED to ``read_data[9]``, setup               +272.7 ps    +190.6 ps
+``descriptor[29]`` to ``out_desc[29]``, setup      +141.3 ps    +116.1 ps
+Into SATURATED, hold                                            +39.1 ps
+Into ``read_data[9]``, hold                        +42.4 ps     +60.1 ps
+``release_all`` to the new flop's SI, hold                      +16.0 ps
+New flop to ``release_waiting``'s SI, hold         +15.6 ps     +28.8 ps
+=================================================  ===========  ==============
+
+The new AOI21 input and its wire load the descriptor's QN net, which drives
+the ``out_desc[29]`` port through an inverter and the port buffer. The net's
+capacitance rises from 10.6 fF (release 1.2, extracted) to 19.0 fF
+(estimated), and the port's setup slack falls by 25 ps, within the 444 ps
+that the output budget leaves after the traffic manager's 50%. The port
+buffer's own net does not change. The release 1.2 column of the table is
+estimated from placement as well, so that both columns compare alike.
+
+13.8 Sign-off
+-------------
+
+Release 1.3 is signed off by ``signoff/agg_slice_1_3.toml``. It includes the
+same locked limits, names the 1.3 RTL and bench as its design, and takes the
+synthesis of the 1.3 RTL as the reference of the equivalence check. Its
+``[frozen]`` table compares the final database with release 1.2's and keeps
+ports, pins, pin order, outline, placement, base layers and the clock tree,
+except the one new sink, and the masks V5, M6, V6 and M7. Its goals hold
+cells_added, cells_removed, cells_resized and cells_moved at 0 and
+nets_rerouted at most 14.

@@ -10,9 +10,11 @@ set channel [open $changed_file]
 set changed [split [string trim [read $channel]] \n]
 close $channel
 
-# Wire length per layer in dbu and vias per via, of the named nets
+# Wire length per layer in dbu, vias per via and length per net, of the
+# named nets
 proc routing {def names} {
   set lengths [dict create]
+  set net_lengths [dict create]
   set vias [dict create]
   set channel [open $def]
   set inside 0
@@ -38,6 +40,7 @@ proc routing {def names} {
           if {$x eq "*"} { set x $px }
           if {$y eq "*"} { set y $py }
           dict incr lengths $layer [expr {abs($x - $px) + abs($y - $py)}]
+          dict incr net_lengths $net [expr {abs($x - $px) + abs($y - $py)}]
         }
         set previous [list $x $y]
       } elseif {$token ni {TAPER TAPERRULE MASK}} {
@@ -46,7 +49,7 @@ proc routing {def names} {
     }
   }
   close $channel
-  return [list $lengths $vias]
+  return [list $lengths $vias $net_lengths]
 }
 
 # Masks a via touches, from its name: VIAnm, or a generated via naming its
@@ -61,8 +64,14 @@ proc via_layers {via} {
   return {}
 }
 
-lassign [routing $start_def $changed] old_lengths old_vias
-lassign [routing $fix_def $changed] new_lengths new_vias
+lassign [routing $start_def $changed] old_lengths old_vias old_nets
+lassign [routing $fix_def $changed] new_lengths new_vias new_nets
+
+foreach net $changed {
+  set old [expr {[dict exists $old_nets $net] ? [dict get $old_nets $net] : 0}]
+  set new [expr {[dict exists $new_nets $net] ? [dict get $new_nets $net] : 0}]
+  puts [format "metal_cost: net %-24s %10.3f %10.3f um" $net [expr {$old / 1000.0}] [expr {$new / 1000.0}]]
+}
 
 set masks [dict create]
 puts [format "metal_cost: %-6s %12s %12s %12s" layer "before_um" "after_um" "added_um"]

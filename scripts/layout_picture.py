@@ -27,6 +27,7 @@ styles = {
     "M7":    ("#9900cc", False),
     "pin":   ("#000000", True),
     "marked": ("#ff00ff", True),
+    "wire":  ("#000000", True),
     "die":   ("#000000", False),
 }
 
