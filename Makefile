@@ -534,11 +534,14 @@ spare-nets: $(SPARE_RESULTS)/6_final.odb
 
 # Every register within 40 um of a complete cluster. SPARE_LEAVE_OUT names a
 # cluster to leave out.
-SPARE_ODB ?= $(SPARE_RESULTS)/6_final.odb
+SPARE_ODB    ?= $(SPARE_RESULTS)/6_final.odb
+SPARE_TAKEN  ?=
+SPARE_CHECKS ?= $(SPARE_FLOW)/checks
 spare-distance: $(SPARE_ODB)
-	@mkdir -p $(SPARE_FLOW)/checks
-	SPARE_ODB=$(SPARE_ODB) $(OPENROAD) scripts/spare_distance.tcl 2>&1 | tee $(SPARE_FLOW)/checks/spare_distance.log
-	@grep -q '^spare_distance: PASS' $(SPARE_FLOW)/checks/spare_distance.log
+	@mkdir -p $(SPARE_CHECKS)
+	SPARE_ODB=$(SPARE_ODB) SPARE_TAKEN='$(SPARE_TAKEN)' $(OPENROAD) scripts/spare_distance.tcl 2>&1 \
+	  | tee $(SPARE_CHECKS)/spare_distance.log
+	@grep -q '^spare_distance: PASS' $(SPARE_CHECKS)/spare_distance.log
 
 # The views of 1.2, read back like those of 1.0, their ports against release
 # 1.0's abstract, and the spares in the netlist
@@ -736,7 +739,8 @@ METAL_CHECK_FILES := CHECKS=$(METAL_FLOW)/checks CLOCK_ODB=$(METAL_RESULTS)/6_fi
                      SLVT_ODB=$(METAL_RESULTS)/6_final.odb SCAN_ODB=$(METAL_RESULTS)/6_final.odb \
                      TRACK_ODB=$(METAL_RESULTS)/6_final.odb TOP_LAYER_GDS=$(METAL_RESULTS)/6_final.gds \
                      FOUR_STATE_RTL=$(METAL_SRC)/rtl FOUR_STATE_OUT=$(METAL)/four_state SCAN_OUT=$(METAL)/scan_flush \
-                     SCAN_SPARES='spare_*' SCAN_TAKEN='$(METAL_TAKEN)' SPARE_ODB=$(METAL_RESULTS)/6_final.odb
+                     SCAN_SPARES='spare_*' SCAN_TAKEN='$(METAL_TAKEN)' SPARE_ODB=$(METAL_RESULTS)/6_final.odb \
+                     SPARE_TAKEN='$(METAL_TAKEN)' SPARE_CHECKS=$(METAL_FLOW)/checks
 
 signoff-1.3: metal-gds metal-nets metal-synth
 	@failed=0; \

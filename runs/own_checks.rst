@@ -105,6 +105,17 @@ spare cluster distance     the 1.2 database with cluster spare_38, the one  fail
                            (``SPARE_LEAVE_OUT``)
 spare flops in scan flush  the 1.2 database with the SE of                  fails, ``spare flop spare_05_sdfh_0 SE
                            ``spare_05_sdfh_0`` moved to a scan-enable net   is not tied low``
+taken spares in scan       the 1.3 database of metal13_2 with no taken      fails, ``spare flop spare_24_sdfh_0 CLK
+flush                      spare named (``SCAN_TAKEN`` empty)               is not tied low``
+clock report, unclocked    the 1.3 database of metal13_2 with the CLK of    fails, ``register clock pin
+register                   ``spare_24_sdfh_0`` moved to an undriven net     spare_24_sdfh_0/CLK is reached by no
+                                                                            clock``
+metal fix operations       ``eco/saturated_fix.txt`` with the cut of        fails, ``FLW-1204 eco_44653/B1 is on
+                           ``eco_44653`` B1 naming ``_23495_``              _23494_, not on _23495_``
+metal fix rule check       round 1 of metal13_1, a real miss of the router  fails, one M3 corner spacing marker on
+                                                                            ``_23494_``, blocked for round 2
+spare map of 1.3           release 1.2's final DEF, where no spare is       fails, ``no spare is taken``
+                           taken
 =========================  ===============================================  ==========================================
 
 Each SATURATED case of release 1.3 ran alone (``+test=`` with its own name)

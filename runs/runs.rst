@@ -13,7 +13,8 @@ extraction, and eco_1, whose figures come from the stage's own extraction. The e
 runs give the ECO stage's reading before routing, and eco11_3 the final
 report's, which matches it. The spare12 runs were not timed, except
 spare12_8, whose figures are sign-off's, and their DRC column holds the
-markers on the tie nets.
+markers on the tie nets. The metal13 runs give sign-off's figures, and their
+DRC column holds the markers on the changed nets in the edited database.
 A dash marks a figure that the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
@@ -74,6 +75,11 @@ spare12_10   spare ECO  \-       \-        \-         \-     0      35,622      
 release_1_2  spare ECO  +21.5    0.0       +3.5 FF    \-     0      35,622      releases 1.0, 1.1 and 1.2 SIGNOFF PASS,
              and                                                                1.2 with the release bars too
              sign-off
+metal13_1    metal fix  +21.5    0.0       +3.7 FF    \-     1      35,622      frozen fails on M1 via landing pads;
+             and                                                                old bench fails on the new bit; router
+             sign-off                                                           marker cleared in round 2
+metal13_2    sign-off   +21.5    0.0       +3.7 FF    \-     0      35,622      every check passes but the record,
+                                                                                with M1 unfrozen and the 1.3 bench
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

@@ -2,13 +2,15 @@
 # spare_distance.tcl    register to spare-cluster distance
 # ==============================================================================
 
-# Run as: SPARE_ODB=<database> [SPARE_LEAVE_OUT=<cluster>] openroad -exit -no_splash scripts/spare_distance.tcl
+# Run as: SPARE_ODB=<database> [SPARE_LEAVE_OUT=<cluster>] [SPARE_TAKEN=<spares>]
+#         openroad -exit -no_splash scripts/spare_distance.tcl
 
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set limit_um 40.0
 set leave_out [expr {[info exists ::env(SPARE_LEAVE_OUT)] ? $::env(SPARE_LEAVE_OUT) : ""}]
+set taken [expr {[info exists ::env(SPARE_TAKEN)] ? $::env(SPARE_TAKEN) : ""}]
 set failures {}
 
 # ------------------------------------------------------------------------------
@@ -31,10 +33,22 @@ set makeup {
   "tie-low"       TIELOx*        1
 }
 
+# Spares that a metal fix has taken are logic, and their cluster is no
+# longer complete
 set members [dict create]
+set taken_clusters [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+    if {[lsearch -exact $taken [$inst getName]] >= 0} {
+      dict incr taken_clusters $cluster
+      continue
+    }
     dict lappend members $cluster $inst
+  }
+}
+foreach name $taken {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend failures "no taken spare $name"
   }
 }
 if {[dict size $members] == 0} {
@@ -51,7 +65,9 @@ dict for {cluster insts} $members {
   foreach {function pattern least} $makeup {
     set found [llength [lsearch -all -glob $masters $pattern]]
     if {$found < $least} {
-      lappend failures "$cluster holds $found $function, at least $least needed"
+      if {![dict exists $taken_clusters $cluster]} {
+        lappend failures "$cluster holds $found $function, at least $least needed"
+      }
       set complete 0
     }
   }
@@ -92,6 +108,10 @@ dict for {cluster insts} $members {
   if {$cluster eq $leave_out} {
     puts "spare_distance: $cluster left out on request"
     continue
+  }
+  if {[dict exists $taken_clusters $cluster]} {
+    puts "spare_distance: $cluster has [dict get $taken_clusters $cluster] spares taken,\
+      [expr {$complete ? "still complete" : "no longer complete"}]"
   }
   if {!$complete} continue
   dict set centres $cluster [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]

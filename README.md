@@ -37,6 +37,12 @@ spare-cell ECO on release 1.1's final database that moves no start cell and
 routes no start net again, and its own sign-off configuration ended in
 SIGNOFF PASS, with the release bars too (section Release 1.2 below).
 
+Release 1.3 adds SATURATED, bit 9 of STATUS, which a result with a
+saturated lane sets. It is made by a metal-only fix on release 1.2's spares:
+every cell, its place and the fill stay as in release 1.2, and only wires and
+vias change. Its own sign-off configuration ended in SIGNOFF PASS, with the
+release bars too (section Release 1.3 below).
+
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
 of 46%. The RTL is frozen (RMW_DEPTH 4).
@@ -108,14 +114,23 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
 - Release 1.2: the spares are RVT, the Vt of most logic cells, while the
   design's registers are LVT, so a fix that uses a spare flop must be timed
   with its slower delays.
-- Release 1.2: the clock report takes the spare flops' CLK pins, tied low,
-  for clock pins in its slew column, so its worst slew at FF (40.3 ps at
-  `spare_26_sdfh_1/CLK`) is a tie net's transition. Sign-off's clock slew
-  figure is 39.2 ps at TT, as for 1.1.
 - Release 1.2: eco/spare_route.tcl and eco/spare_cells.tcl repeat the routing
   set-up and the fill code of the released ECO scripts, which stay as they
   were released, and the k-medians step of eco/spare_cells.tcl repeats its
-  own nearest-centre search.
+  own nearest-centre search. The metal fix of 1.3 sources the shared
+  procedures of eco/held_routing.tcl instead.
+- Release 1.3: the fix changes nine of the thirteen masks (M1 to M5, V1 to
+  V4). The read term could only be cut into nets that release 1.2 routed on
+  M5 or M6, so M5 and V4 change, and every new via on a cell pin adds an M1
+  landing pad, which sign-off counts as an M1 change. V5, M6, V6 and M7 are
+  frozen and checked.
+- Release 1.3: the kit's LEF carries no antenna rules, so the longest
+  changed net (101 um) was not judged for antennas, and no diode could have
+  been added.
+- Release 1.3: each changed net is routed again whole, so the clock leaf that
+  took the new flop was routed again with its 40 sinks.
+- Release 1.3: after the fix, cluster spare_24 keeps eight spares, with one
+  scan flop and no AOI21, OAI21 or inverter.
 - Release 1.2: the router does not judge corner spacing against the special
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
@@ -215,6 +230,58 @@ run (runs/release_1_2.rst).
 The views of 1.2 (`make views-1.2`) replace those of 1.1 at the chip, with
 the same pins. Release 1.2 is made from commit 091f23f (runs/release_1_2.rst).
 
+## Release 1.3
+
+Release 1.3 adds SATURATED, bit 9 of STATUS (address 0x03). Each result that
+leaves with its saturated field at 1 sets it, and CONTROL bit 0 or a core
+reset clears it, the clear winning at a shared edge (interface specification,
+section 8). Ports, memories, clocks, scan ports and every other register
+behave as in release 1.1.
+
+The change is a metal-only fix on release 1.2's final database, made as it
+would be on wafers whose base layers are processed (plan, section 13). It
+takes five spares of cluster spare_24 (a scan flop, an AOI21, an OAI21 and
+two inverters), taps four existing nets (the S field's register, the
+counters' clear, the STATUS address decode and bit 9 of the read value), and
+cuts twelve tied inputs and two existing connections. The flop joins the
+ungated clock leaf beside it and scan chain 2 between two neighbours on that
+leaf. The fix is the list of connect and disconnect operations in
+`eco/saturated_fix.txt`, which `make signoff-1.3` applies in a session that
+adds, removes, moves and resizes no cell. The 14 changed nets are then routed
+on M2 to M5 with every other wire held, by the procedures that
+`eco/held_routing.tcl` shares. Sign-off of 1.3 (`signoff/agg_slice_1_3.toml`)
+includes the same locked limits, judges the 1.3 RTL, and keeps ports, pins,
+pin order, outline, placement, base layers, the clock tree but the new sink,
+and the masks V5, M6, V6 and M7 of release 1.2 in its `[frozen]` table.
+runs/spare_map_1_3.txt marks each spare taken or free, and runs/metal13.png
+shows the taken spares in magenta and the changed nets in black.
+
+The table gives release 1.3 against release 1.2, from sign-off's figures
+(runs/signoff.csv), `make metal-timing` and `make metal-cost`, in the release
+run (runs/release_1_3.rst).
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed (`make signoff-1.2` in the release run of 1.3) | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record 17 of 17 |
+| Setup, worst mode and corner | +21.5 ps at SS | +21.5 ps at SS |
+| Hold, worst mode and corner | +3.5 ps at FF (shift) | +3.7 ps at FF (shift) |
+| Power (workload, TT, estimate) | 41.414 mW | 41.416 mW |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| Nets rerouted (nets_rerouted) | | 14, the plan's count (bound 14) |
+| Masks changed | | M1 (via landing pads on pins), V1, M2, V2, M3, V3, M4, V4, M5; V5, M6, V6 and M7 kept |
+| Wire and vias of the changed nets | 167.5 um, 263 vias | 270.5 um, 445 vias |
+| Spares taken and free | 0 of 520 taken | 5 taken in the north band (351 there), 515 free |
+| New paths, worst slack | | setup +169.7 ps (SATURATED to `read_data[9]`), hold +15.9 ps (scan link into the new flop, FF) |
+| `out_desc[29]` setup, the tapped port path | +186.3 ps | +154.1 ps |
+| Scan chains | 8 of 982 to 999 | 8 of 982 to 999, chain 2 one flop longer, flush passed |
+| Clock report, worst clock pin slew at FF | 40.3 ps at a tied spare CLK pin | 39.0 ps on a clock pin, 79 tied pins left out |
+| Time to the verdict | 40 min from release 1.1's database | see runs/release_1_3.rst |
+
+The clock report leaves the unused spare flops' tied CLK pins out and fails
+on a register clock pin that no clock reaches. The views of 1.3 (`make
+views-1.3`) replace those of 1.2 at the chip, with the same pins. Release 1.3
+is made from commit (see runs/release_1_3.rst).
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
@@ -229,7 +296,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of release 1.0 and of release 1.1, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (15 minutes in the CI rehearsal of release 1.2, runs/release_1_2.rst); release 1.2 has the function of release 1.1, so its function checks are those of 1.1 |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (see runs/release_1_3.rst for the CI rehearsal's time); release 1.2 has the function of release 1.1, so its function checks are those of 1.1 |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
@@ -244,6 +311,12 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make spare-nets`, `make spare-distance`, `make spare-cost` | the nets whose wires differ from release 1.1's, the distance of every register to a complete cluster, and cells, area and leakage at TT and SS against release 1.1 |
 | `make signoff-1.2` | releases 1.0 and 1.1 where they are not current, the spare ECO to GDS, the sign-off run of `signoff/agg_slice_1_2.toml`, the project's own checks on the spare database and the views of 1.2 |
 | `make views-1.2` | the views of release 1.2 under `build/spare/views`, each read back, with the abstract's pins compared to release 1.0's and the spares counted in the netlist |
+| `make metal-src` | the RTL and bench of release 1.3: those of 1.1 with the patches of `eco/saturated/` applied, under `build/metal/src` |
+| `make metal-edit`, `make metal` | the operations of `eco/saturated_fix.txt` on release 1.2's final database, then the changed nets routed on M2 to M5 with every other wire held, under `build/metal/flow` |
+| `make metal-final`, `make metal-gds`, `make metal-synth` | the final report and GDS of the fixed database, and the synthesis of the 1.3 RTL that sign-off's equivalence check reads |
+| `make metal-nets`, `make metal-map`, `make metal-timing`, `make metal-cost` | the nets whose wires differ from release 1.2's against the plan's list, the spare map of 1.3, the slack of every new path and the tapped nets' load, and wire, vias and masks of the changed nets |
+| `make signoff-1.3` | releases 1.0 to 1.2 where they are not current, the metal fix to GDS, the sign-off run of `signoff/agg_slice_1_3.toml`, the project's own checks on the fixed database and the views of 1.3 |
+| `make views-1.3` | the views of release 1.3 under `build/metal/views`, each read back, with the abstract's pins compared to release 1.0's |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
