@@ -80,6 +80,9 @@ metal13_1    metal fix  +21.5    0.0       +3.7 FF    \-     1      35,622      
              sign-off                                                           marker cleared in round 2
 metal13_2    sign-off   +21.5    0.0       +3.7 FF    \-     0      35,622      every check passes but the record,
                                                                                 with M1 unfrozen and the 1.3 bench
+release_1_3  metal fix  +21.5    0.0       +3.7 FF    \-     0      35,622      releases 1.0 to 1.3 SIGNOFF PASS, 1.3
+             and                                                                with the release bars too
+             sign-off
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

@@ -45,3 +45,18 @@ agg_slice-1.2,setup_slack_ns,0.021527
 agg_slice-1.2,synth_cells,33396
 agg_slice-1.2,timed_endpoints,35074
 agg_slice-1.2,wire_length_um,427361
+agg_slice-1.3,bench_cycles_per_packet,2
+agg_slice-1.3,bench_latency_cycles,5
+agg_slice-1.3,cell_area_um2,6328.23
+agg_slice-1.3,core_area_um2,35621.8
+agg_slice-1.3,die_area_um2,37294.2
+agg_slice-1.3,excepted_endpoints,102
+agg_slice-1.3,exceptions,16
+agg_slice-1.3,hold_slack_ns,0.003676
+agg_slice-1.3,max_delays_ns,0.943
+agg_slice-1.3,period_ns,0.943
+agg_slice-1.3,power_mw,41.4159
+agg_slice-1.3,setup_slack_ns,0.021527
+agg_slice-1.3,synth_cells,32720
+agg_slice-1.3,timed_endpoints,35078
+agg_slice-1.3,wire_length_um,427464

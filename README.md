@@ -262,7 +262,7 @@ run (runs/release_1_3.rst).
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed (`make signoff-1.2` in the release run of 1.3) | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record 17 of 17 |
+| Verdict | SIGNOFF PASS, 30 passed, record 17 of 17 (`make signoff-1.2` in the release run of 1.3) | SIGNOFF PASS, 29 passed; with the release bars 30 passed, record 17 of 17 |
 | Setup, worst mode and corner | +21.5 ps at SS | +21.5 ps at SS |
 | Hold, worst mode and corner | +3.5 ps at FF (shift) | +3.7 ps at FF (shift) |
 | Power (workload, TT, estimate) | 41.414 mW | 41.416 mW |
@@ -274,13 +274,13 @@ run (runs/release_1_3.rst).
 | New paths, worst slack | | setup +169.7 ps (SATURATED to `read_data[9]`), hold +15.9 ps (scan link into the new flop, FF) |
 | `out_desc[29]` setup, the tapped port path | +186.3 ps | +154.1 ps |
 | Scan chains | 8 of 982 to 999 | 8 of 982 to 999, chain 2 one flop longer, flush passed |
-| Clock report, worst clock pin slew at FF | 40.3 ps at a tied spare CLK pin | 39.0 ps on a clock pin, 79 tied pins left out |
-| Time to the verdict | 40 min from release 1.1's database | see runs/release_1_3.rst |
+| Clock report, worst clock pin slew at FF | 40.3 ps at a tied spare CLK pin (release run of 1.2); 39.0 ps on a clock pin with the corrected report, 80 tied pins left out (release run of 1.3) | 39.0 ps on a clock pin, 79 tied pins left out |
+| Time to the verdict | 40 min from release 1.1's database (release run of 1.2) | 54 min from release 1.2's database, 23 min of them for the fix to GDS, on a shared machine |
 
 The clock report leaves the unused spare flops' tied CLK pins out and fails
 on a register clock pin that no clock reaches. The views of 1.3 (`make
 views-1.3`) replace those of 1.2 at the chip, with the same pins. Release 1.3
-is made from commit (see runs/release_1_3.rst).
+is made from commit 4ac2a91 (runs/release_1_3.rst).
 
 ## Tools
 
