@@ -463,7 +463,8 @@ is made as follows:
 3. The outputs of the used spares are connected. The old connections that the
    fix replaces are cut.
 4. Only the changed nets are routed again, with every other wire held as in
-   the spare ECO (``eco/spare_route.tcl``), so the base layers and every
+   the spare ECO (``eco/spare_route.tcl``, and from release 1.3 the shared
+   procedures of ``eco/held_routing.tcl``), so the base layers and every
    other wire stay as they are.
 
 After the fix, sign-off runs with a ``[frozen]`` table against release

@@ -229,5 +229,9 @@ its sign-off 26 min, each beside other runs.
   for the earlier releases.
 - Five survivors of the mutant draws (90, 98, 92, 96 and 103) remain, each
   with its reason in the test plan.
-- The CI rehearsal of ``make ci`` ran on commit @CICOMMIT@ in a fresh clone
-  with an empty HOME: @CIRESULT@.
+- The CI rehearsal of ``make ci`` ran on commit edef6e7 in a fresh clone
+  with an empty HOME on the otherwise idle machine, after the release run:
+  9 passed, 0 failed in 992 s, with the function checks of 1.0, 1.1 and 1.3
+  side by side. An earlier rehearsal on commit 4f19c3c, at low priority beside
+  the release run, also passed (9 of 9) but took 3,958 s. Later commits change
+  documents and records alone.

@@ -103,7 +103,8 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
   that release 1.0 shares now meet new bench cases (four) or stand in the test
   plan's limits beside 90 and 98 (three: 92, 96 and 103, which show only with
   a core period outside the supported range). The default and review draws of
-  both releases are recorded in runs/mutant_draws.rst.
+  releases 1.0, 1.1 and 1.3 are recorded in runs/mutant_draws.rst, and those
+  of 1.3 leave the same five survivors.
 - Release 1.1: the ECO finds changed registers by simulation signatures, which
   can miss a change that shows in fewer than about one pattern in 10,000.
   Sign-off's equivalence check proves the result, so such a miss fails the
@@ -296,7 +297,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (see runs/release_1_3.rst for the CI rehearsal's time); release 1.2 has the function of release 1.1, so its function checks are those of 1.1 |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (17 minutes in the CI rehearsal of release 1.3, runs/release_1_3.rst); release 1.2 has the function of release 1.1, so its function checks are those of 1.1 |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
