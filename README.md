@@ -132,6 +132,11 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
   took the new flop was routed again with its 40 sinks.
 - Release 1.3: after the fix, cluster spare_24 keeps eight spares, with one
   scan flop and no AOI21, OAI21 or inverter.
+- Release 1.3: eco/held_routing.tcl holds the routing procedures once for
+  the metal fix, but the released eco/spare_route.tcl keeps its own copy.
+  eco/metal_cost.tcl and eco/metal_map.tcl each read the DEF's nets section,
+  and eco/metal_timing.tcl loads the design and parasitics as
+  scripts/clock_report.tcl does, each in its own lines.
 - Release 1.2: the router does not judge corner spacing against the special
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
