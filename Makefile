@@ -21,13 +21,19 @@ CHECKS      := $(FLOW_WORK)/checks
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC    := constraints/func.sdc
+SDC_DIR     := constraints
+
+# The grade's settings file includes the 1.06 GHz one, and both are read for
+# the stage settings; the last one is the flow's
+FLOW_CONFIGS   := flow/config.mk
+SIGNOFF_CONFIG := signoff/agg_slice.toml
 
 # The platform sets DONT_USE_CELLS outright, so the list is given here in
 # full. DFFHQx4 has no scan twin.
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(DONT_USE)'
+       DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_CONFIGS)) WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(DONT_USE)'
 
 OPENROAD = openroad -no_splash -exit
 
@@ -63,7 +69,7 @@ $(STAMPS)/%.settings: FORCE
 	@mkdir -p $(@D)
 	@awk -v stage='$*' '/^# -+$$/ { rule = 1; next } \
 	  rule && /^# / { section = tolower(substr($$0, 3)); gsub(/ /, "_", section); rule = 0; next } \
-	  { rule = 0 } section == "design_and_platform" || section == stage' flow/config.mk > $@.new
+	  { rule = 0 } section == "design_and_platform" || section == stage' $(FLOW_CONFIGS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
@@ -103,7 +109,7 @@ STAGE_SCRIPTS_judging    := scripts/clock_report.tcl
 
 $(STAMPS)/%.scripts: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_SCRIPTS_$*) > $@.new
+	@sha256sum $(STAGE_SCRIPTS_$*) $(GRADE_SCRIPTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 cts: $(STAMPS)/cts.judged
@@ -244,8 +250,9 @@ check-top-layer:
 	$${PYTHON_EXE:-python3} scripts/check_top_layer.py $(TOP_LAYER_GDS) $(KIT_DIR)/KLayout/asap7.lyt M7 \
 	  | tee $(CHECKS)/check_top_layer.log
 
+EARLY_OUT ?= build/signoff/early
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/agg_slice.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
 
 # Synthesis through placement, then every check; one failure stops it
 ci-flow:
@@ -303,7 +310,7 @@ views: $(VIEWS_ODB) $(VIEWS_GDS)
 	  if [ $${view#*:} = $$view ]; then mode=$$view; corner=; libs="$$(orfs_value WC_NLDM_LIB_FILES)"; \
 	  else mode=func; corner=$${view%:*}; libs="$$(orfs_value $${view#*:}_NLDM_LIB_FILES)"; fi; \
 	  echo "views: $$view"; \
-	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/$(SDC_DIR)/$$mode.sdc \
 	  VIEWS_LIBS="$$libs $$macro_libs" \
 	    $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/$${corner:-$$mode}.log 2>&1 \
 	    || { grep -E '^write_views|ERROR|^Error' $(VIEWS)/$${corner:-$$mode}.log; exit 1; }; \
@@ -751,6 +758,80 @@ signoff-1.3: metal-gds metal-nets metal-synth
 	    || { echo "signoff-1.3: $$target failed"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory views-1.3 || { echo "signoff-1.3: views-1.3 failed"; failed=1; }; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Release 2.0: the 870 ps grade, from its own RTL in its own build folder
+# ------------------------------------------------------------------------------
+
+FAST          := $(BUILD)/fast
+FAST_FLOW     := $(FAST)/flow
+FAST_RESULTS  := $(FAST_FLOW)/results/asap7/agg_slice/base
+FAST_PERIOD   := 870
+
+# The grade's stages are those of release 1.0, pointed at the grade's RTL,
+# constraints, settings and folder. The detailed-routing gate is 5% of the
+# period.
+FAST_VARS := FLOW_WORK=$(FAST_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/config.mk' \
+             RTL_FILES='$(sort $(wildcard rtl_fast/*.sv))' FLOW_SDC=constraints/fast/func.sdc \
+             SDC_DIR=constraints/fast SIGNOFF_CONFIG=signoff/agg_slice_fast.toml \
+             EARLY_OUT=build/signoff/early_fast GRT_WNS_FLOOR=-43.5 \
+             GRADE_SCRIPTS_floorplan=flow/fast/floorplan.tcl \
+             GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl)' \
+             VIEWS=$(FAST)/views PICTURE=$(FAST)/picture/layout.png \
+             FOUR_STATE_RTL=$(CURDIR)/rtl_fast FOUR_STATE_OUT=$(FAST)/four_state SCAN_OUT=$(FAST)/scan_flush \
+             SPARE_ODB=$(FAST_RESULTS)/6_final.odb SPARE_CHECKS=$(FAST_FLOW)/checks
+
+FAST_STAGES := synth floorplan place cts grt route final gds ci-logs check-floorplan track-share \
+               ir-estimate clock-report early slvt-share scan-flush four-state picture check-top-layer \
+               spare-distance
+.PHONY: fast-constraints check-fast-constraints signoff-fast views-fast $(addprefix fast-,$(FAST_STAGES))
+
+# The grade's SDC is the 1.06 GHz SDC with the period replaced
+fast-constraints:
+	tclsh scripts/derive_constraints.tcl $(FAST_PERIOD) constraints constraints/fast
+
+check-fast-constraints:
+	tclsh scripts/derive_constraints.tcl $(FAST_PERIOD) constraints constraints/fast -check
+
+$(addprefix fast-,$(FAST_STAGES)): check-fast-constraints
+	$(MAKE) --no-print-directory $(patsubst fast-%,%,$@) $(FAST_VARS)
+
+# Setup slack by path class at the grade's period, on any database
+CLASSES_ODB ?= $(FAST_RESULTS)/3_place.odb
+CLASSES_LOG ?= classes_$(basename $(notdir $(CLASSES_ODB)))
+path-classes: check-fast-constraints
+	@mkdir -p $(FAST_FLOW)/checks
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/fast/config.mk WORK_HOME=$(FAST_FLOW) DONT_USE_CELLS='$(DONT_USE)' \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=$(CLASSES_LOG) \
+	  CLASSES_ODB=$(abspath $(CLASSES_ODB)) CLASSES_SDC=$(CURDIR)/constraints/fast/func.sdc > /dev/null
+	@sed -n '/^path_classes: /,$$p' $(FAST_FLOW)/logs/asap7/agg_slice/base/$(CLASSES_LOG).log \
+	  | tee $(FAST_FLOW)/checks/$(CLASSES_LOG).log
+
+# The views of the grade, read back like those of 1.0, and their ports against
+# release 1.0's abstract
+views-fast: check-fast-constraints
+	$(MAKE) --no-print-directory fast-gds
+	$(MAKE) --no-print-directory views $(FAST_VARS) VIEWS_ODB=$(FAST_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(FAST_RESULTS)/6_final.gds
+	@test -s $(VIEWS)/agg_slice.lef || { echo "views-fast: no release 1.0 abstract in $(VIEWS)"; exit 1; }
+	@pins() { awk '/^ *PIN /{ on = 1 } on { print } /^ *END /{ if (on && $$2 == name) on = 0 } /^ *PIN /{ name = $$2 }' $$1; }; \
+	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(FAST)/views/agg_slice.lef); then \
+	  echo "views-fast: $$(pins $(FAST)/views/agg_slice.lef | grep -c '^ *PIN ') pins equal to release 1.0's"; \
+	else echo "views-fast: pins differ from release 1.0's"; exit 1; fi
+
+# From a clean checkout to the grade's GDS, then every check of the sign-off
+# command and the project's own scripts on the grade's final database
+signoff-fast: check-fast-constraints metal-src
+	$(MAKE) --no-print-directory fast-gds
+	@failed=0; \
+	signoff run signoff/agg_slice_fast.toml --out build/signoff/agg_slice_fast $(SIGNOFF_FLAGS) || failed=1; \
+	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer spare-distance; do \
+	  $(MAKE) --no-print-directory fast-$$target TRACK_ODB=$(FAST_RESULTS)/6_final.odb \
+	    || { echo "signoff-fast: $$target failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory views-fast || { echo "signoff-fast: views-fast failed"; failed=1; }; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------

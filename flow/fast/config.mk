@@ -1,0 +1,36 @@
+# ==============================================================================
+# config.mk    OpenROAD flow settings of the 870 ps grade
+# ==============================================================================
+
+# The settings of the 1.06 GHz grade, with the changes below
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# ------------------------------------------------------------------------------
+# Design and platform
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl_fast/*.sv))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/fast/func.sdc
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 870
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The die of the 1.06 GHz grade, so that the abstract drops into the same chip
+# floorplan. The channels take what the macro row leaves of the core width.
+export CORE_UTILIZATION    =
+export FAST_DIE_WIDTH      = 227.56
+export FAST_DIE_HEIGHT     = 163.89
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/fast/floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/fast/func.sdc

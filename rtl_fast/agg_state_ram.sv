@@ -1,0 +1,23 @@
+// ============================================================================
+// agg_state_ram.sv    state macro, bitmap and flags of every copy
+// ============================================================================
+
+module agg_state_ram (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [33:0] write_data,
+  output logic [33:0] read_data
+);
+
+  fakeram7_256x34 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule

@@ -1,0 +1,118 @@
+# ==============================================================================
+# path_classes.tcl    setup slack by path class at one period
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLASSES_ODB)
+set block [ord::get_db_block]
+
+# Sign-off's reading: both test inputs held, clocks propagated
+unset -nocomplain ::env(SCAN_INPUTS_FREE)
+read_sdc $::env(CLASSES_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed database is extracted, a placed one estimated
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef $::env(RESULTS_DIR)/classes_[file tail [file rootname $::env(CLASSES_ODB)]].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  set source "extracted"
+} else {
+  estimate_parasitics -placement
+  set source "estimated from placement"
+}
+
+# ------------------------------------------------------------------------------
+# Classes
+# ------------------------------------------------------------------------------
+
+# The first pattern that matches "start -> end" names the class. Macro pins
+# are named by instance and pin, registers by instance.
+set classes {
+  "ring crossing"             {^CROSS}
+  "ingress port"              {^in_|-> in_ready$}
+  "egress port"               {^out_credit|-> out_}
+  "ring port"                 {^ring_|-> ring_out}
+  "scan port"                 {^scan_|-> scan_out}
+  "macro address, write data" {-> .*u_(ram|state_ram)[^ ]*/[A-Za-z_]+(\[[0-9]+\])?$}
+  "macro read"                {^.*u_(ram|state_ram)[^ ]*/clk }
+  "add cycle"                 {-> .*u_rmw\.u_acc\[[0-9]+\]\.(row_stage\[0\]|saturated)}
+  "bitmap cycle"              {-> .*u_slot_state\.(state_stage\[0\]|decided_|[a-z_]*match_q|[a-z_]*present_q|select_)}
+  "credit and framing"        {-> .*u_ingress\.(credit_count|in_ready|second_pending|discarding|malformed|packet_valid|release_hold)}
+  "other"                     {.}
+}
+
+proc pin_label {pin} {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    return $name
+  }
+  set inst [get_property $pin full_name]
+  regsub {/[^/]+$} $inst {} inst
+  set master [get_property [get_cells $inst] ref_name]
+  if {[string match fakeram* $master]} {
+    return $name
+  }
+  return $inst
+}
+
+set period_ps [expr {[get_property [get_clocks clk] period] }]
+puts "\npath_classes: $::env(CLASSES_ODB), clk period $period_ps ps, parasitics $source"
+
+set summary [dict create]
+foreach {class pattern} $classes {
+  dict set summary $class [list 1e9 0 ""]
+}
+
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 100 -sort_by_slack]
+foreach path $paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_clock [get_property [get_property $path start_clock] full_name]
+  set end_clock [get_property [get_property $path end_clock] full_name]
+  set label "[pin_label $start] -> [pin_label $end]"
+  if {$start_clock ne $end_clock && $start_clock ne "" && $end_clock ne ""} {
+    set label "CROSS $label"
+  }
+  set slack [expr {[get_property $path slack]}]
+  foreach {class pattern} $classes {
+    if {[regexp -- $pattern $label]} {
+      lassign [dict get $summary $class] worst count example
+      if {$slack < 0} {
+        incr count
+      }
+      if {$slack < $worst} {
+        set worst $slack
+        set example $label
+      }
+      dict set summary $class [list $worst $count $example]
+      break
+    }
+  }
+}
+
+puts [format "%-27s %10s %10s  %s" class "worst ps" "failing" "worst path"]
+foreach {class pattern} $classes {
+  lassign [dict get $summary $class] worst count example
+  if {$worst >= 1e9} {
+    puts [format "%-27s %10s %10d  %s" $class "-" 0 "no path within 100 ps of failing"]
+  } else {
+    puts [format "%-27s %10.1f %10d  %s" $class $worst $count $example]
+  }
+}
+puts "path_classes: [llength $paths] endpoints within 100 ps of failing"
