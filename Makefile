@@ -838,38 +838,40 @@ signoff-fast: check-fast-constraints metal-src
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks of releases 1.0, 1.1 and 1.3 run beside the flow
-# through placement and its checks (release 1.2 has the function of 1.1), the checks and the flow each on
-# cores of their own where the machine has enough. Every step runs; the
-# summary line counts them and any failure fails CI.
+# Sign-off's function checks of releases 1.0, 1.1 and 1.3 and of the 870 ps
+# grade run beside the grade's flow through placement and its checks (release
+# 1.2 has the function of 1.1), the checks and the flow each on cores of their
+# own where the machine has enough. Every step runs; the summary line counts
+# them and any failure fails CI.
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES  := $(shell nproc)
 CI_FLOW_PIN   := $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(CI_CORES)),taskset -c 0-7)
 CI_CHECKS_PIN := $(if $(CI_FLOW_PIN),taskset -c 8-$(shell expr $(CI_CORES) - 1))
+CI_LEVELS     := agg_slice:ci agg_slice_1_1:ci_1_1 agg_slice_1_3:ci_1_3 agg_slice_fast:ci_fast
 
 ci:
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory eco-src metal-src
 	@start=$$(date +%s); \
-	$(CI_CHECKS_PIN) signoff run signoff/agg_slice.toml --only $(CI_CHECKS) --out build/signoff/ci \
-	  > build/signoff/ci.log 2>&1 & checks=$$!; \
-	$(CI_CHECKS_PIN) signoff run signoff/agg_slice_1_1.toml --only $(CI_CHECKS) --out build/signoff/ci_1_1 \
-	  > build/signoff/ci_1_1.log 2>&1 & checks_1_1=$$!; \
-	$(CI_CHECKS_PIN) signoff run signoff/agg_slice_1_3.toml --only $(CI_CHECKS) --out build/signoff/ci_1_3 \
-	  > build/signoff/ci_1_3.log 2>&1 & checks_1_3=$$!; \
+	pids=; \
+	for level in $(CI_LEVELS); do \
+	  $(CI_CHECKS_PIN) signoff run signoff/$${level%:*}.toml --only $(CI_CHECKS) --out build/signoff/$${level#*:} \
+	    > build/signoff/$${level#*:}.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	passed=0; failed=0; \
-	for target in check-stack place ci-logs check-floorplan track-share early; do \
+	for target in check-stack check-fast-constraints fast-place fast-ci-logs fast-check-floorplan \
+	              fast-track-share fast-early; do \
 	  if $(CI_FLOW_PIN) $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: flow through placement done after $$(( $$(date +%s) - start )) s"; \
-	if wait $$checks; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.0 failed"; fi; \
-	if wait $$checks_1_1; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.1 failed"; fi; \
-	if wait $$checks_1_3; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of release 1.3 failed"; fi; \
-	cat build/signoff/ci.log build/signoff/ci_1_1.log build/signoff/ci_1_3.log; \
+	set -- $$pids; \
+	for level in $(CI_LEVELS); do \
+	  if wait $$1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: signoff $(CI_CHECKS) of $${level%:*} failed"; fi; \
+	  shift; \
+	done; \
+	for level in $(CI_LEVELS); do cat build/signoff/$${level#*:}.log; done; \
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 

@@ -8,13 +8,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLASSES_ODB)
 set block [ord::get_db_block]
 
-# Sign-off's reading: both test inputs held, clocks propagated
-unset -nocomplain ::env(SCAN_INPUTS_FREE)
-read_sdc $::env(CLASSES_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed database is extracted, a placed one estimated
+# A routed database is extracted, unless CLASSES_SPEF names its extraction,
+# and a placed one estimated
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -23,10 +20,14 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set spef $::env(RESULTS_DIR)/classes_[file tail [file rootname $::env(CLASSES_ODB)]].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
+    set spef $::env(CLASSES_SPEF)
+  } else {
+    set spef $::env(RESULTS_DIR)/classes_[file tail [file rootname $::env(CLASSES_ODB)]].spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach scene [sta::scenes] {
     read_spef -corner $scene $spef
   }
@@ -34,6 +35,15 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
   set source "estimated from placement"
+}
+
+# Sign-off's reading: both test inputs held and, once the tree is built,
+# clocks propagated and port budgets from its mean arrival
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+unset -nocomplain ::env(SCAN_INPUTS_FREE)
+read_sdc $::env(CLASSES_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # ------------------------------------------------------------------------------
@@ -51,7 +61,8 @@ set classes {
   "macro address, write data" {-> .*u_(ram|state_ram)[^ ]*/[A-Za-z_]+(\[[0-9]+\])?$}
   "macro read"                {^.*u_(ram|state_ram)[^ ]*/clk }
   "add cycle"                 {-> .*u_rmw\.u_acc\[[0-9]+\]\.(row_stage\[0\]|saturated)}
-  "bitmap cycle"              {-> .*u_slot_state\.(state_stage\[0\]|decided_|[a-z_]*match_q|[a-z_]*present_q|select_)}
+  "bypass select"             {-> .*(u_slot_state|u_rmw\.u_acc\[[0-9]+\])\.select_}
+  "bitmap cycle"              {-> .*u_slot_state\.(state_stage\[0\]|decided_|[a-z_]*match_q|[a-z_]*present_q)}
   "credit and framing"        {-> .*u_ingress\.(credit_count|in_ready|second_pending|discarding|malformed|packet_valid|release_hold)}
   "other"                     {.}
 }
@@ -71,7 +82,8 @@ proc pin_label {pin} {
 }
 
 set period_ps [expr {[get_property [get_clocks clk] period] }]
-puts "\npath_classes: $::env(CLASSES_ODB), clk period $period_ps ps, parasitics $source"
+puts "\npath_classes: $::env(CLASSES_ODB), clk period $period_ps ps, parasitics $source,\
+ clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 set summary [dict create]
 foreach {class pattern} $classes {
@@ -83,8 +95,14 @@ set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000
 foreach path $paths {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
-  set start_clock [get_property [get_property $path start_clock] full_name]
-  set end_clock [get_property [get_property $path end_clock] full_name]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  if {$start_clock ne ""} {
+    set start_clock [get_property $start_clock full_name]
+  }
+  if {$end_clock ne ""} {
+    set end_clock [get_property $end_clock full_name]
+  }
   set label "[pin_label $start] -> [pin_label $end]"
   if {$start_clock ne $end_clock && $start_clock ne "" && $end_clock ne ""} {
     set label "CROSS $label"
