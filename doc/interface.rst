@@ -34,7 +34,8 @@ every port.
 =================  =====  =====  ===============================================
 Port               Dir    Width  Description
 =================  =====  =====  ===============================================
-clk                in     1      core clock, 943 ps
+clk                in     1      core clock, 943 ps (1.06 GHz grade) or 870 ps
+                                 (1.15 GHz grade)
 rst_n              in     1      core reset, active low, asynchronous pin
 in_valid           in     1      ingress beat valid
 in_ready           out    1      ingress beat ready
@@ -347,7 +348,8 @@ never needs a fixed gap between frames.
 
 The handshake fixes no ratio between the two clocks, so the core can run
 slower than specified, as at bring-up and in test. The slice works with a
-``clk`` period from 943 ps up to the ``ring_clk`` period of 4.0 ns.
+``clk`` period from 943 ps up to the ``ring_clk`` period of 4.0 ns in the
+1.06 GHz grade, and from 870 ps up to 4.0 ns in the 1.15 GHz grade.
 
 The slow end is set by an access that a ring reset abandons. Counting the
 first ring edge in reset as edge 0, the acknowledge of that access can still
@@ -603,4 +605,7 @@ Release  Change
          and cleared by CONTROL bit 0 and by a core reset; in releases 1.0
          to 1.2 the bit reads zero. Ports, memories, clocks and every other
          register are unchanged.
+2.0      the 1.15 GHz grade, with the function, ports and registers of
+         release 1.3, closed at a ``clk`` period of 870 ps. Nothing seen at
+         the ports changes.
 =======  ==================================================================
