@@ -126,3 +126,80 @@ R21   A long new wire can break an antenna rule,      minor     The kit's LEF ca
                                                                 changed net, ``_00082_``, grows from 78 to
                                                                 101 um.
 ====  ==============================================  ========  ==============================================  ==========================================
+
+3. The 870 ps grade
+===================
+
+The 870 ps grade of release 2.0 (plan, section 14) was checked against its
+budgets and locked limits before its layout was built. The table gives each
+fault and hazard of the grade, with the case that would fail, the fix and the
+check or run that covers it.
+
+====  ==============================================  ========  ==============================================  ==========================================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+R23   Sign-off holds the registers on port paths      serious   The grade's clock tree targets a port-register  sign-off's clocks check of agg_slice_fast
+      within 5% of the period of the mean clock                 window of about 40 ps at every corner, and      at SS, TT and FF; the clock report's
+      arrival, 43.5 ps at 870 ps. Release 1.0's tree            port registers take no useful skew.             port-register spread
+      clocked them within 45.2 ps of the mean at SS,
+      which passes at 943 ps (47.2 ps) and fails at
+      870 ps.
+R24   The inside budget of the ports shrinks by       serious   ``out_credit``, then ``in_valid``, become the   ``make path-classes`` (egress port,
+      44 ps for ingress and 37 ps for egress at                 last mux selects of the credit count and        ingress port, credit and framing);
+      870 ps. Release 1.0's final database timed at             ``in_ready``. No register is added on a port,   sign-off's port budget checks of
+      870 ps fails by 2.9 ps from ``out_credit`` to             because one on ``out_credit`` would raise the   agg_slice_fast at SS; bench runs credits
+      ``u_ingress.credits_free[7]``, and                        credits needed for full rate and be seen at     and ingress at 0.870 ns
+      ``in_valid`` had the smallest input margin of             the ports.
+      release 1.0 (30.7 ps at SS, run full_1).
+      Neither path can take useful skew.
+R25   The worst add-cycle path of release 1.0,        minor     The add cycle must gain about 52 ps and a       ``make path-classes`` (add cycle);
+      +21.5 ps at 943 ps, is at -51.5 ps at 870 ps,             margin, from the RTL changes of the plan,       sign-off's setup slack of agg_slice_fast
+      with 832 endpoints failing. ``row_stage``                 section 14.4, and then from Vt. Useful skew is  at SS
+      feeds its own operand mux, so the loop through            kept for the ``ram_q`` and select paths.
+      the adder starts and ends on one register and
+      useful skew gains nothing on it.
+R26   A bound on die_area_um2 alone lets a die of     minor     The grade's limits hold die_width_um at 227.6   sign-off's goals die_width_um,
+      240 by 155 um (37,200 um2) pass, although the             and die_height_um at 163.9 beside die_area_um2  die_height_um and die_area_um2; the pin
+      abstract must drop into the chip floorplan of             at 37,300. The pins are compared with release   comparison of ``make views-fast``
+      the 1.06 GHz grade with release 1.0's pins.               1.0's abstract.
+R27   Sign-off allows 1.5 times ``cells`` in          minor     The grade's limits set ``cells`` to 64,000, a   sign-off's size check of agg_slice_fast
+      synthesized cells. The 1.06 GHz limits set                ceiling of 96,000. The 1.06 GHz limits stay as
+      ``cells`` to 96,000, a ceiling of 144,000 and             released, and the plan gives their ceiling as
+      three times the estimate of 48,000, where the             144,000.
+      plan stated 96,000.
+R28   Release 1.0 has 14.5% SLVT cells. Closing 832   minor     Vt comes after the RTL changes and placement,   the slvt-share script on the grade's final
+      add-cycle endpoints, each behind a 32-bit                 and only the cells of failing paths are         database
+      adder, by Vt swaps alone raises the share                 swapped.
+      toward the 35% cap.
+R29   Hold does not change with the period, but       minor     The hold plan of release 1.0 carries over, and  sign-off's setup and hold slack of
+      setup repair at 870 ps works on paths that                hold is timed at every corner after each setup  agg_slice_fast at SS, TT and FF in both
+      carry hold buffers. Release 1.0 met hold by               repair.                                         modes
+      +3.1 ps at FF with 2,314 hold buffers, so a
+      setup repair that shortens such a path or
+      takes out its buffer fails hold at FF.
+R30   The macro read takes 240 ps (218 ps plus 10%)   minor     ``ram_q`` stays beside the macro pins in the    ``make path-classes`` (macro read);
+      at every corner. Of the 842 ps left after                 channels, and the macro clock pins stay tapped  sign-off's setup slack of agg_slice_fast
+      uncertainty, wire and setup to ``ram_q`` get              ahead of the channel registers, with an offset  at SS; the clock report's macro lead at FF
+      602 ps and the macro clock offset, 73 ps less             of about 60 ps at FF.
+      than at 943 ps. A tree that trims the offset
+      to narrow the port-register window takes the
+      same time from the read.
+R31   Macro power in the IR run scales with           minor     IR analysis carries the scaled macro power,     the IR estimate at placement and
+      frequency, to 3.25 mW for each accumulator                added only where the Liberty figure falls       sign-off's IR check of agg_slice_fast; the
+      macro and 1.09 mW for the state macro, and the            short. If the drop exceeds 3%, the straps are   track-share script
+      cells switch 8% more often. Release 1.0's                 widened within the M6 and M7 track limits.
+      static drop was 2.30% on VDD against 3%
+      (estimate).
+R32   The spares are placed by the flow before the    minor     Every spare input is tied within its own        the spare-distance script (make-up, ties,
+      clock tree. A spare flop with a free clock or             cluster before the tree is built, so the tree   40 um); the scan-flush script; the clock
+      scan pin would become a sink of the tree or a             and the chains leave the spares out. The spare  report
+      link of a chain. An RVT spare flop, as in                 flops are LVT like the design's registers.
+      release 1.2, would be slower in a fix at
+      870 ps than the LVT register that it stands in
+      for.
+R33   The locked bench of release 1.3 runs at 943 ps  minor     Every run of the grade that sets no period      the bench runs of agg_slice_fast
+      unless a run sets its own period. The grade               carries ``+period_ns=0.870``. The slow-end run
+      would then be checked at the other grade's                keeps its 4.0 ns, and the bench, its runs and
+      ratio of ``clk`` to ``ring_clk``, and no reset            bars are unchanged.
+      or handshake case would run at 870 ps.
+====  ==============================================  ========  ==============================================  ==========================================
