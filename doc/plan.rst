@@ -491,8 +491,8 @@ Egress credits for full rate            interface specification, section 5.3    
 Egress credits, no results              interface specification, section 5.3    6
 Minimum ``rst_n`` low                   3 x 943 ps, clock running               2.83 ns
 Minimum ``ring_rst_n`` low              3 x 4.0 ns, clock running               12 ns
-Synthesized cell ceiling                twice the specification's estimate of   96,000
-                                        48,000 instances
+Synthesized cell ceiling                1.5 x ``cells`` (96,000), three times   144,000
+                                        the specification's estimate of 48,000
 ======================================  ======================================  =============
 
 9. Sign-off
@@ -914,3 +914,200 @@ ports, pins, pin order, outline, placement, base layers and the clock tree,
 except the one new sink, and the masks V5, M6, V6 and M7. Its goals hold
 cells_added, cells_removed, cells_resized and cells_moved at 0 and
 nets_rerouted at most 14.
+
+14. Release 2.0: the 870 ps grade
+=================================
+
+Release 2.0 is a second speed grade of the slice for a new mask set. It has
+the function of release 1.3 and is closed at 870 ps (1.15 GHz) at the SS
+corner (0.63 V, 100 C), in the die of the 1.06 GHz grade. It is a new
+implementation from RTL, not an ECO. The RTL under ``rtl_fast/`` holds the
+function of 1.3 in whole files, the SDC under ``constraints/fast`` is the
+1.06 GHz SDC with the period replaced, and the settings in ``flow/fast`` are
+applied over those of the 1.06 GHz grade. The make targets ``fast-*`` run the
+stages of release 1.0 for the grade in ``build/fast``, ``views-fast`` writes
+its views, and ``signoff-fast`` builds it and runs sign-off and the project's
+own checks. Releases 1.0 to 1.3 stay as released and buildable.
+
+Sign-off has one level, ``agg_slice_fast``, configured by
+``signoff/agg_slice_fast.toml``. It includes the grade's own locked limits,
+``signoff/agg_slice_fast.limits.toml``, and never those of the 1.06 GHz
+grade.
+
+14.1 What is kept
+-----------------
+
+The grade keeps everything that the ports, the chip floorplan and the
+testbench see. The table lists what is kept.
+
+======================  ====================================================
+Item                    Kept
+======================  ====================================================
+Function                release 1.3: MALFORMED at 0x09 and STATUS bit 9
+                        SATURATED (interface specification, sections 8.1
+                        and 8.4)
+Parameters              RMW_DEPTH 4, EGRESS_CREDITS 16 (section 2.2)
+Ports                   the port list, pin sides and pin order of release
+                        1.0 (section 5.4)
+Outline                 die 227.56 x 163.89 um around a core of 223.24 x
+                        159.57 um (section 5.1)
+Macro row and channels  section 5.2
+Power grid              section 5.5
+Clocks and modes        section 4.1, with ``clk`` at 870 ps in ``func``
+Bench                   the locked bench of release 1.3 with its runs and
+                        bars, each run at ``+period_ns=0.870`` where it sets
+                        no period of its own
+======================  ====================================================
+
+Every other target stands as for the 1.06 GHz grade: the uncertainty, the
+port budgets as fractions of their clocks, the clock insertion, the SLVT
+share, the static IR drop, the chain balance, the grid's share of M6 and M7,
+the top layer, the throughput and the latency.
+
+14.2 Budgets at 870 ps
+----------------------
+
+Timing is closed at SS with the OCV and uncertainty of section 4.1. The
+table derives the budgets that change with the period.
+
+======================================  ======================================  ===============
+Item                                    Derivation                              Value
+======================================  ======================================  ===============
+Ingress and test ports                  870 - 28 - 348 (40%)                    494 ps
+Egress ports, ``out_credit`` included   870 - 28 - 435 (50%)                    407 ps
+Ring ports                              4,000 - 28 - 1,800 (45%)                2,172 ps
+Crossings and reset pins                one core period                         870 ps
+Register to register                    870 - 28                                842 ps
+Macro read                              218 ps + 10%                            240 ps
+Macro read path, wire and setup         842 - 240, plus the macro clock         602 ps and the
+                                        offset at SS                            offset
+Macro clock offset at FF                55 + 8 ps less launch clock-to-output   about 60 ps
+Add cycle                               ``ram_q`` or bypass, operand mux,       842 ps
+                                        saturating add
+Bitmap cycle                            bitmap select, popcount, compare with   842 ps
+                                        n
+Worst path after placement              5% of the period, before routing        -43.5 ps at most
+======================================  ======================================  ===============
+
+The inside budget of the ingress ports is 44 ps smaller than at 943 ps, and
+that of the egress ports 37 ps smaller. The macro read does not scale with
+the period, so its path loses the whole 73 ps. The FakeRAM figures are
+typical only, and every budget that rests on them is an estimate.
+
+14.3 Path classes at 870 ps
+---------------------------
+
+The final database of release 1.0 was timed again at 870 ps with the grade's
+constraints, extracted, at SS with clocks propagated. The table gives the
+classes that fail, with the worst setup slack, the failing endpoints and the
+worst path. The bypass selects are the address compares and the stale sample
+into ``select_ram_q`` and ``select_bypass``.
+
+================  ========  =========  ==============================================================
+Class             Slack     Failing    Worst path
+================  ========  =========  ==============================================================
+Add cycle         -51.5 ps  832        ``u_rmw.u_acc[4].select_bypass[2]`` to
+                                       ``u_rmw.u_acc[4].row_stage[0].row[37]``
+Bypass select     -22.3 ps             ``packet_address_q[1]`` to ``u_slot_state.select_ram_q``
+Bypass select     -19.9 ps             into ``u_rmw.u_acc[4].select_bypass[1]``
+Egress port       -2.9 ps   1          ``out_credit`` to ``u_ingress.credits_free[7]``
+================  ========  =========  ==============================================================
+
+No path of the other classes is within 100 ps of failing: the ingress port,
+credit and framing, the ring port and crossings, the scan ports, the macro
+address and write data, the macro read and the bitmap cycle.
+
+The add cycle is worked first. It has the largest deficit and most of the
+failing endpoints, and it closes only by logic and Vt (section 14.5). The
+bypass selects come next, and they can also take useful skew. The egress port
+fails by little but takes no useful skew, so it is closed in logic, together
+with ``in_valid``, whose inside budget falls by 44 ps. Within each class the
+RTL is changed first, then placement and the channel floorplan, then Vt within
+the SLVT cap, and useful skew last, within the insertion cap. ``make
+path-classes`` reports the classes on each placement of the grade.
+
+14.4 Changes by class
+---------------------
+
+The RTL of the grade changes only paths inside the block, and nothing seen at
+the ports changes. The table gives each planned change with its class and
+reason.
+
+=================  ==========================================  ==========================================
+Class              Change                                      Reason
+=================  ==========================================  ==========================================
+Add cycle          operand select registers replicated per     each copy drives the 32 bits of its lane,
+                   lane                                        not 128, and the worst path starts at a
+                                                               select register
+Add cycle          accumulate and no-result decisions          each becomes one AND-OR of registers in
+                   computed per operand source before edge 2   the add cycle, instead of logic behind the
+                   and registered with the selects             selects
+Add cycle          addend gated by accumulate                  a packet that does not accumulate adds
+                                                               zero, so no multiplexer follows the adder
+Add cycle          clamp of ``agg_sat_add`` decided for both   the tail after the carry is one mux level
+                   values of the carry into the top group
+Egress and         ``out_credit``, then ``in_valid``, made     the port registers take no useful skew,
+ingress ports      the last mux selects of the credit count    and a register on ``out_credit`` would
+                   and ``in_ready``                            raise the credits needed for full rate
+Bypass select      fan-out copies of the packet address for    one address register no longer drives
+                   the stale lookup and the compares           the stale array's read select and every
+                                                               compare
+=================  ==========================================  ==========================================
+
+Each change is measured with ``make path-classes`` on the grade's placement.
+
+14.5 Clock tree
+---------------
+
+Sign-off holds the registers on port paths within 5% of the period of the
+mean clock arrival, 43.5 ps at 870 ps. Release 1.0's tree clocked them within
+45.2 ps of the mean at SS (run full_3), which passes at 943 ps and fails at
+870 ps. The grade's tree therefore targets a port-register window of about
+40 ps at every corner, and port registers take no useful skew. Insertion
+stays at most 350 ps with the macro clock pins, which are tapped ahead of the
+channel registers as in section 6.
+
+Useful skew cannot close the add cycle. ``row_stage`` feeds its own operand
+mux, so the loop from ``row_stage`` through the adder back to ``row_stage``
+starts and ends on one register, and a later clock there delays the launch as
+much as the capture. Useful skew is kept for the ``ram_q`` and select paths.
+
+14.6 Spares
+-----------
+
+The grade carries the spare clusters of release 1.2 (section 12): 40
+clusters of the same make-up, with a complete cluster within 40 um of every
+register. The flow places them before the clock tree, so the tree, hold
+repair and routing take them in like any other cell. Every spare input is
+tied within its own cluster before the tree is built, so no spare flop
+becomes a sink of the tree or a link of a chain. The spare flops are LVT
+(SDFHx1_ASAP7_75t_L) like the design's registers, so a later fix at 870 ps
+does not lose the delay of an RVT flop. The cluster distance is measured by
+``scripts/spare_distance.tcl`` on the final database.
+
+14.7 Power
+----------
+
+Macro power in the IR run scales with frequency. The table gives the least
+power that IR analysis carries for each macro, and power is added only where
+the FakeRAM Liberty falls short of it.
+
+===========================  ===========  ===========
+Macro                        943 ps       870 ps
+===========================  ===========  ===========
+Accumulator, each of eight   3 mW         3.25 mW
+State                        1 mW         1.09 mW
+===========================  ===========  ===========
+
+The static drop must stay within 3% per rail. Release 1.0 dropped 2.30% on
+VDD and 1.73% on VSS (estimates), and the cells of the grade switch 8% more
+often. If the drop exceeds the limit, the straps are widened within the track
+limits of section 5.5.
+
+14.8 Size
+---------
+
+The grade's limits set ``cells`` to 64,000. Sign-off allows 1.5 times it in
+synthesized cells, a ceiling of 96,000, which is twice the specification's
+estimate of 48,000. The 1.06 GHz limits set ``cells`` to 96,000, so their
+ceiling is 144,000 (section 8).
