@@ -968,7 +968,7 @@ the top layer, the throughput and the latency.
 ----------------------
 
 Timing is closed at SS with the OCV and uncertainty of section 4.1. The
-table derives the budgets that change with the period.
+table derives the budgets of the grade.
 
 ======================================  ======================================  ===============
 Item                                    Derivation                              Value
