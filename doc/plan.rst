@@ -669,17 +669,17 @@ the accumulator macro pairs, and the side of the bitmap macro (cells within
 largest remainder, and at least one. The table gives the regions of release
 1.1 and their clusters.
 
-======================  ===========  =========  ========
-Region                  Logic cells  Registers  Clusters
-======================  ===========  =========  ========
-North band              26,649       4,904      27
-Channel 0               3,142        795        3
-Channel 1               2,672        671        3
-Channel 2               2,785        686        3
-Channel 3               3,115        806        3
-Beside the bitmap macro 804          80         1
-Total                   39,167       7,942      40
-======================  ===========  =========  ========
+=======================  ===========  =========  ========
+Region                   Logic cells  Registers  Clusters
+=======================  ===========  =========  ========
+North band               26,649       4,904      27
+Channel 0                3,142        795        3
+Channel 1                2,672        671        3
+Channel 2                2,785        686        3
+Channel 3                3,115        806        3
+Beside the bitmap macro  804          80         1
+Total                    39,167       7,942      40
+=======================  ===========  =========  ========
 
 A channel's clusters stand on its middle line, spread evenly over the height
 that its registers take. In the other regions the targets are the k-medians
@@ -790,17 +790,17 @@ feeds a buffer whose 16 other loads make other bits, and ``eco_net_23497``
 is routed on M6, so ``_23494_`` is cut. Four existing nets are tapped, given
 in the table.
 
-================  ======================================  ==========================================
-Net               Function in release 1.2                 Driver
-================  ======================================  ==========================================
-``_00082_``       not ``descriptor[29]``, the QN of the   ``u_result.descriptor[29]``, which drives
-                  S field's register                      ``out_desc[29]`` through ``_48598_``
-``_23927_``       not (core reset or CONTROL bit 0        AOI21 ``_44334_``, ahead of the BUFx5
-                  write), the counters' clear             that feeds the 80 counter flops
-``eco_net_23582`` access address is not 0x03              NAND2 ``eco_44738`` of release 1.1's ECO
-``_23494_``       read value bit 9 of every register      AND3 ``_43891_``, into input B1 of the
-                  but STATUS                              read-data select OA22 ``eco_44653``
-================  ======================================  ==========================================
+=================  ======================================  ==========================================
+Net                Function in release 1.2                 Driver
+=================  ======================================  ==========================================
+``_00082_``        not ``descriptor[29]``, the QN of the   ``u_result.descriptor[29]``, which drives
+                   S field's register                      ``out_desc[29]`` through ``_48598_``
+``_23927_``        not (core reset or CONTROL bit 0        AOI21 ``_44334_``, ahead of the BUFx5
+                   write), the counters' clear             that feeds the 80 counter flops
+``eco_net_23582``  access address is not 0x03              NAND2 ``eco_44738`` of release 1.1's ECO
+``_23494_``        read value bit 9 of every register      AND3 ``_43891_``, into input B1 of the
+                   but STATUS                              read-data select OA22 ``eco_44653``
+=================  ======================================  ==========================================
 
 With the flop holding SATURATED inverted on QN (``saturated_n``), the new
 logic is:
