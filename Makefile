@@ -777,7 +777,7 @@ FAST_VARS := FLOW_WORK=$(FAST_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/confi
              SDC_DIR=constraints/fast SIGNOFF_CONFIG=signoff/agg_slice_fast.toml \
              EARLY_OUT=build/signoff/early_fast GRT_WNS_FLOOR=-43.5 \
              GRADE_SCRIPTS_floorplan=flow/fast/floorplan.tcl \
-             GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl)' \
+             GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl) flow/fast/timing.sdc' \
              VIEWS=$(FAST)/views PICTURE=$(FAST)/picture/layout.png \
              FOUR_STATE_RTL=$(CURDIR)/rtl_fast FOUR_STATE_OUT=$(FAST)/four_state SCAN_OUT=$(FAST)/scan_flush \
              SPARE_ODB=$(FAST_RESULTS)/6_final.odb SPARE_CHECKS=$(FAST_FLOW)/checks
@@ -827,7 +827,7 @@ signoff-fast: check-fast-constraints metal-src
 	$(MAKE) --no-print-directory fast-gds
 	@failed=0; \
 	signoff run signoff/agg_slice_fast.toml --out build/signoff/agg_slice_fast $(SIGNOFF_FLAGS) || failed=1; \
-	for target in clock-report four-state slvt-share scan-flush track-share check-top-layer spare-distance; do \
+	for target in check-floorplan clock-report four-state slvt-share scan-flush track-share check-top-layer spare-distance; do \
 	  $(MAKE) --no-print-directory fast-$$target TRACK_ODB=$(FAST_RESULTS)/6_final.odb \
 	    || { echo "signoff-fast: $$target failed"; failed=1; }; \
 	done; \

@@ -33,4 +33,5 @@ export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/fast/floorplan.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/fast/func.sdc
+# The flow's own reading adds one exception to the derived SDC
+export TIMING_SDC_FILE        = $(PROJECT_DIR)/flow/fast/timing.sdc
