@@ -34,4 +34,5 @@ export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/fast/floorplan.tcl
 # ------------------------------------------------------------------------------
 
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/fast/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/fast/post_cts.tcl
 export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/fast/func.sdc
