@@ -780,7 +780,8 @@ FAST_VARS := FLOW_WORK=$(FAST_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/confi
              GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl)' \
              VIEWS=$(FAST)/views PICTURE=$(FAST)/picture/layout.png \
              FOUR_STATE_RTL=$(CURDIR)/rtl_fast FOUR_STATE_OUT=$(FAST)/four_state SCAN_OUT=$(FAST)/scan_flush \
-             SPARE_ODB=$(FAST_RESULTS)/6_final.odb SPARE_CHECKS=$(FAST_FLOW)/checks
+             SPARE_ODB=$(FAST_RESULTS)/6_final.odb SPARE_CHECKS=$(FAST_FLOW)/checks \
+             SCAN_SPARES='spare_*'
 
 FAST_STAGES := synth floorplan place cts grt route final gds ci-logs check-floorplan track-share \
                ir-estimate clock-report early slvt-share scan-flush four-state picture check-top-layer \
