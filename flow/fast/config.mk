@@ -33,5 +33,10 @@ export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/fast/floorplan.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# Spare clusters are placed ahead of the released pre-tree hook, and the
+# spare flops are set aside around the released post-tree hook
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/fast/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/fast/post_cts.tcl
+
 # The flow's own reading adds one exception to the derived SDC
 export TIMING_SDC_FILE        = $(PROJECT_DIR)/flow/fast/timing.sdc
