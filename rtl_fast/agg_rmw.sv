@@ -16,7 +16,7 @@ module agg_rmw #(
 
   input  logic                 select_ram_next,
   input  logic [RMW_DEPTH-2:0] select_bypass_next,
-  input  logic                 accumulate,
+  input  logic                 accumulate_next,
 
   input  logic                 ram_chip_enable,
   input  logic                 ram_write_enable,
@@ -34,12 +34,8 @@ module agg_rmw #(
     logic [127:0]      payload;
     logic [127:0]      read_data;
     logic [127:0]      ram_q;
-    logic              select_ram;
-    logic [STAGES-1:0] select_bypass;
-    logic [127:0]      operand;
     logic [127:0]      lane_sum;
     logic [3:0]        lane_saturated;
-    logic [127:0]      row_after;
     logic              saturated;
     logic [127:0]      stage_row [STAGES];
     logic              payload_clock;
@@ -73,8 +69,7 @@ module agg_rmw #(
       .read_data    (read_data)
     );
 
-    // Read data, with a copy of the operand selects in every channel to keep
-    // their fanout local
+    // Read data
     agg_clock_gate u_read_data_gate (
       .clk         (clk),
       .enable      (load_read_data),
@@ -83,31 +78,45 @@ module agg_rmw #(
     );
 
     always_ff @(posedge read_data_clock) begin
-      ram_q         <= read_data;
-      select_ram    <= select_ram_next;
-      select_bypass <= select_bypass_next;
+      ram_q <= read_data;
     end
 
-    // Operand: macro data, an older packet's row, or zero for a stale copy
-    always_comb begin
-      operand = {128{select_ram}} & ram_q;
-      for (int stage = 0; stage < STAGES; stage++) begin
-        operand = operand | ({128{select_bypass[stage]}} & stage_row[stage]);
-      end
-    end
-
-    // Saturating adders
+    // Saturating adders, each with its own copy of the operand selects and of
+    // accumulate, so that every copy drives 32 bits
     for (genvar lane = 0; lane < 4; lane++) begin : u_lane
+      logic              select_ram;
+      logic [STAGES-1:0] select_bypass;
+      logic              accumulate;
+      logic [31:0]       operand;
+      logic [31:0]       addend;
+
+      // Keep the copies apart, since synthesis merges equal registers
+      (* keep *)
+      always_ff @(posedge read_data_clock) begin
+        select_ram    <= select_ram_next;
+        select_bypass <= select_bypass_next;
+        accumulate    <= accumulate_next;
+      end
+
+      // Operand: macro data, an older packet's row, or zero for a stale copy
+      always_comb begin
+        operand = {32{select_ram}} & ram_q[32*lane +: 32];
+        for (int stage = 0; stage < STAGES; stage++) begin
+          operand = operand | ({32{select_bypass[stage]}} & stage_row[stage][32*lane +: 32]);
+        end
+      end
+
+      // A packet that does not accumulate adds zero, which carries its
+      // operand unchanged and never saturates
+      assign addend = {32{accumulate}} & payload[32*lane +: 32];
+
       agg_sat_add u_add (
-        .augend    (operand[32*lane +: 32]),
-        .addend    (payload[32*lane +: 32]),
+        .augend    (operand),
+        .addend    (addend),
         .sum       (lane_sum[32*lane +: 32]),
         .saturated (lane_saturated[lane])
       );
     end
-
-    // A packet that does not accumulate carries its operand row unchanged
-    assign row_after = accumulate ? lane_sum : operand;
 
     // Sum and write-back registers
     for (genvar stage = 0; stage < STAGES; stage++) begin : row_stage
@@ -125,8 +134,8 @@ module agg_rmw #(
       // slot state a stage later
       if (stage == 0) begin : sum
         always_ff @(posedge stage_clock) begin
-          row       <= row_after;
-          saturated <= accumulate & (|lane_saturated);
+          row       <= lane_sum;
+          saturated <= |lane_saturated;
         end
       end else begin : writeback
         always_ff @(posedge stage_clock) begin

@@ -67,7 +67,7 @@ module agg_slice #(
   logic [RMW_DEPTH-2:0] load_stage;
   logic                 select_ram_next;
   logic [RMW_DEPTH-2:0] select_bypass_next;
-  logic                 accumulate;
+  logic                 accumulate_next;
   logic [7:0]           channel_saturated;
   logic                 decision_no_result;
   logic                 result_first;
@@ -165,7 +165,7 @@ module agg_slice #(
     .load_stage         (load_stage),
     .select_ram_next    (select_ram_next),
     .select_bypass_next (select_bypass_next),
-    .accumulate         (accumulate),
+    .accumulate_next    (accumulate_next),
     .ram_chip_enable    (ram_chip_enable),
     .ram_write_enable   (ram_write_enable),
     .ram_address        (ram_address),
@@ -198,7 +198,7 @@ module agg_slice #(
     .load_stage               (load_stage),
     .select_ram_next          (select_ram_next),
     .select_bypass_next       (select_bypass_next),
-    .accumulate               (accumulate),
+    .accumulate_next          (accumulate_next),
     .channel_saturated        (channel_saturated),
     .decision_no_result       (decision_no_result),
     .result_first             (result_first),

@@ -31,7 +31,7 @@ module agg_slot_state #(
   output logic [RMW_DEPTH-2:0] load_stage,
   output logic                 select_ram_next,
   output logic [RMW_DEPTH-2:0] select_bypass_next,
-  output logic                 accumulate,
+  output logic                 accumulate_next,
   input  logic [7:0]           channel_saturated,
 
   output logic                 decision_no_result,
@@ -72,6 +72,8 @@ module agg_slot_state #(
   logic              ram_match_q;
   logic [STAGES-1:0] bypass_present_q;
   logic [STAGES-1:0] bypass_match_q;
+  logic              accumulate;
+  logic              unicast;
   logic              read_data_clock;
 
   // Stages 3 to 2D-1, one per packet still to be written
@@ -107,6 +109,11 @@ module agg_slot_state #(
   logic              ram_match_next;
   logic [STAGES-1:0] bypass_present_next;
   logic [STAGES-1:0] bypass_match_next;
+  logic              ram_accumulate_next;
+  logic              ram_unicast_next;
+  logic [STAGES-1:0] bypass_accumulate_next;
+  logic [STAGES-1:0] bypass_unicast_next;
+  logic              unicast_next;
 
   logic [31:0]       worker_bit;
   logic [31:0]       worker_join;
@@ -115,7 +122,6 @@ module agg_slot_state #(
   logic              saturated_operand;
   logic              worker_present;
   logic              member_match;
-  logic              unicast;
   logic              duplicate;
   logic              late_error;
   logic              multicast;
@@ -257,6 +263,25 @@ module agg_slot_state #(
     end
   end
 
+  // Rows 3 and 6 of the slot rules for each source, selected before edge 2,
+  // so that the add cycle takes accumulate and unicast from registers. A
+  // stale copy is empty and always accumulates.
+  assign ram_accumulate_next = ~ram_present_next & ~read_data[32];
+  assign ram_unicast_next    = ram_present_next & read_data[32];
+
+  always_comb begin
+    accumulate_next = stale_sample | (select_ram_next & ram_accumulate_next);
+    unicast_next    = select_ram_next & ram_unicast_next;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      bypass_accumulate_next[stage] = ~bypass_present_next[stage] & ~stage_complete[stage];
+      bypass_unicast_next[stage]    = bypass_present_next[stage] & stage_complete[stage];
+      accumulate_next               = accumulate_next | (select_bypass_next[stage] & bypass_accumulate_next[stage]);
+      unicast_next                  = unicast_next | (select_bypass_next[stage] & bypass_unicast_next[stage]);
+    end
+    accumulate_next = ~rule_error_q & accumulate_next;
+    unicast_next    = ~rule_error_q & unicast_next;
+  end
+
   // ==========================================================================
   // Stage 2
   // ==========================================================================
@@ -277,6 +302,8 @@ module agg_slot_state #(
     ram_match_q      <= ram_match_next;
     bypass_present_q <= bypass_present_next;
     bypass_match_q   <= bypass_match_next;
+    accumulate       <= accumulate_next;
+    unicast          <= unicast_next;
   end
 
   // ==========================================================================
@@ -306,8 +333,6 @@ module agg_slot_state #(
     end
   end
 
-  assign accumulate = ~rule_error_q & ~worker_present & ~complete_operand;
-  assign unicast    = ~rule_error_q & worker_present & complete_operand;
   assign duplicate  = ~rule_error_q & worker_present & ~complete_operand;
   assign late_error = ~rule_error_q & ~worker_present & complete_operand;
   assign multicast  = accumulate & member_match;
