@@ -60,8 +60,16 @@ module agg_ingress #(
   logic        second_clock;
 
   logic [7:0]  count_base;
+  logic [7:0]  count_no_credit;
+  logic [7:0]  count_credit;
+  logic        enough_no_credit;
+  logic        enough_credit;
+  logic [7:0]  count_next_no_credit;
+  logic [7:0]  count_next_credit;
   logic [7:0]  count_next;
-  logic        count_enough;
+  logic        ready_next_no_credit;
+  logic        ready_next_credit;
+  logic        ready_next;
 
   // ==========================================================================
   // Framing
@@ -154,54 +162,42 @@ module agg_ingress #(
 
   assign count_base = credit_count + {6'd0, malformed, 1'b0};
 
-  // The decision and the port inputs arrive late, so every sum and its
-  // comparison with two are formed from the registered count first.
+  // out_credit comes from the east edge, the latest input of the count and
+  // of in_ready. Every sum and its comparison are formed for both of its
+  // values from the registered count, and out_credit selects between them
+  // in the last cell ahead of each register.
   always_comb begin
-    case ({decision_no_result, out_credit, first_transfer})
-      3'b000: begin
-        count_next   = count_base;
-        count_enough = count_base >= 8'd2;
+    case ({decision_no_result, first_transfer})
+      2'b00: begin
+        count_no_credit  = count_base;
+        enough_no_credit = count_base >= 8'd2;
+        count_credit     = count_base + 8'd1;
+        enough_credit    = count_base >= 8'd1;
       end
-      3'b001: begin
-        count_next   = count_base - 8'd2;
-        count_enough = count_base >= 8'd4;
+      2'b01: begin
+        count_no_credit  = count_base - 8'd2;
+        enough_no_credit = count_base >= 8'd4;
+        count_credit     = count_base - 8'd1;
+        enough_credit    = count_base >= 8'd3;
       end
-      3'b010: begin
-        count_next   = count_base + 8'd1;
-        count_enough = count_base >= 8'd1;
+      2'b10: begin
+        count_no_credit  = count_base + 8'd2;
+        enough_no_credit = 1'b1;
+        count_credit     = count_base + 8'd3;
+        enough_credit    = 1'b1;
       end
-      3'b011: begin
-        count_next   = count_base - 8'd1;
-        count_enough = count_base >= 8'd3;
-      end
-      3'b100: begin
-        count_next   = count_base + 8'd2;
-        count_enough = 1'b1;
-      end
-      3'b101: begin
-        count_next   = count_base;
-        count_enough = count_base >= 8'd2;
-      end
-      3'b110: begin
-        count_next   = count_base + 8'd3;
-        count_enough = 1'b1;
-      end
-      3'b111: begin
-        count_next   = count_base + 8'd1;
-        count_enough = count_base >= 8'd1;
+      2'b11: begin
+        count_no_credit  = count_base;
+        enough_no_credit = count_base >= 8'd2;
+        count_credit     = count_base + 8'd1;
+        enough_credit    = count_base >= 8'd1;
       end
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_count <= 8'(EGRESS_CREDITS);
-    end else begin
-      credit_count <= count_next;
-    end
-  end
-
-  assign credits_free = credit_count;
+  // Reset values
+  assign count_next_no_credit = rst ? 8'(EGRESS_CREDITS) : count_no_credit;
+  assign count_next_credit    = rst ? 8'(EGRESS_CREDITS) : count_credit;
 
   // ==========================================================================
   // Release hold-off and ready
@@ -219,16 +215,37 @@ module agg_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst_early | rst) begin
-      in_ready <= 1'b0;
+      ready_next_no_credit = 1'b0;
+      ready_next_credit    = 1'b0;
     end else if (discarding_next) begin
-      in_ready <= 1'b1;
+      ready_next_no_credit = 1'b1;
+      ready_next_credit    = 1'b1;
     end else if (second_pending_next) begin
-      in_ready <= ~write_phase;
+      ready_next_no_credit = ~write_phase;
+      ready_next_credit    = ~write_phase;
     end else begin
-      in_ready <= count_enough & ~release_hold_next;
+      ready_next_no_credit = enough_no_credit & ~release_hold_next;
+      ready_next_credit    = enough_credit & ~release_hold_next;
     end
   end
+
+  // Credit select
+  agg_late_select #(
+    .WIDTH (9)
+  ) u_credit_select (
+    .select    (out_credit),
+    .when_low  ({ready_next_no_credit, count_next_no_credit}),
+    .when_high ({ready_next_credit, count_next_credit}),
+    .selected  ({ready_next, count_next})
+  );
+
+  always_ff @(posedge clk) begin
+    credit_count <= count_next;
+    in_ready     <= ready_next;
+  end
+
+  assign credits_free = credit_count;
 
 endmodule

@@ -33,6 +33,12 @@ export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/fast/floorplan.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# Leaf clusters at most 60 um across, against 80 in the 1.06 GHz grade: a
+# 72 um leaf wire of run fast_1 gave its far pin 61.1 ps of clock slew at FF
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+                                -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Spare clusters are placed ahead of the released pre-tree hook, and the
 # spare flops are set aside around the released post-tree hook
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/fast/pre_cts.tcl
