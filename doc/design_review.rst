@@ -140,10 +140,11 @@ ID    Failing case                                    Severity  Fix             
 ====  ==============================================  ========  ==============================================  ==========================================
 R23   Sign-off holds the registers on port paths      serious   The grade's clock tree targets a port-register  sign-off's clocks check of agg_slice_fast
       within 5% of the period of the mean clock                 window of about 40 ps at every corner, and      at SS, TT and FF; the clock report's
-      arrival, 43.5 ps at 870 ps. Release 1.0's tree            port registers take no useful skew.             port-register spread
-      clocked them within 45.2 ps of the mean at SS,
-      which passes at 943 ps (47.2 ps) and fails at
-      870 ps.
+      arrival, 43.5 ps at 870 ps. Release 1.0's                 port registers take no useful skew. The 45.2    port-register spread
+      port_skew figure is 45.2 ps, which would fail             ps of release 1.0 is the shift mode's spread
+      at 870 ps.                                                (ring node registers on ``clk``, limit 500 ps
+                                                                at 10 ns); its functional spread was 23.2 ps
+                                                                at SS.
 R24   The inside budget of the ports shrinks by       serious   ``out_credit``, then ``in_valid``, become the   ``make path-classes`` (egress port,
       44 ps for ingress and 37 ps for egress at                 last mux selects of the credit count and        ingress port, credit and framing);
       870 ps. Release 1.0's final database timed at             ``in_ready``. No register is added on a port,   sign-off's port budget checks of

@@ -99,8 +99,9 @@ are measured from the register nearest it.
 The chip must therefore balance its tree so that the port registers of the
 parser and the traffic manager are clocked at the arrival at the block's
 ``clk`` pin plus this mean, at each corner. The port registers of the block
-are clocked within 45.2 ps of the mean at SS, against sign-off's limit of
-47.2 ps (run full_3). The hand-off Liberty models carry the insertion as
+are clocked within 23.2 ps of the mean at SS in the functional mode, against
+sign-off's limit of 47.2 ps, and within 45.2 ps in shift mode, where the limit
+is 500 ps (run full_3). The hand-off Liberty models carry the insertion as
 clock tree path arcs (section 10), and give 8.0 fF on ``clk`` and 2.2 fF on
 ``ring_clk`` as pin loads at SS (run full_1).
 

@@ -1060,10 +1060,11 @@ Each change is measured with ``make path-classes`` on the grade's placement.
 ---------------
 
 Sign-off holds the registers on port paths within 5% of the period of the
-mean clock arrival, 43.5 ps at 870 ps. Release 1.0's tree clocked them within
-45.2 ps of the mean at SS (run full_3), which passes at 943 ps and fails at
-870 ps. The grade's tree therefore targets a port-register window of about
-40 ps at every corner, and port registers take no useful skew. Insertion
+mean clock arrival, 43.5 ps at 870 ps. Release 1.0's functional tree kept
+them within 23.2 ps of the mean at SS. Its port_skew figure of 45.2 ps is the
+shift mode's, where the ring node's registers run on ``clk`` through the clock
+mux and the limit is 500 ps. The grade's tree targets a port-register window
+of about 40 ps at every corner, and port registers take no useful skew. Insertion
 stays at most 350 ps with the macro clock pins, which are tapped ahead of the
 channel registers as in section 6.
 
