@@ -34,6 +34,66 @@ utl::info FLW 1321 "[llength $held_flops] spare flops set aside for the post-tre
 source [file join [file dirname $fast_flow_dir] post_cts.tcl]
 
 # ------------------------------------------------------------------------------
+# Gate clock wires
+# ------------------------------------------------------------------------------
+
+# The released gate balance picks a late gate's tap by arrival alone. In run
+# fast_2 it fed the two ingress gates and a payload gate at the west edge from
+# a gate-tree buffer 115 um away, so their 400 registers stayed 35 ps behind
+# the mean at FF and the insertion reached 353.9 ps at SS. A gate whose clock
+# driver is over 60 um away takes the nearest buffer of the same tree level,
+# and timing is repaired again.
+set dbu [$block getDbUnitsPerMicron]
+set gate_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_([0-9]+)_.*clk_gates} [$inst getName]]} {
+    lappend gate_buffers $inst
+  }
+}
+
+set retapped 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_([0-9]+)_} [[$driver getInst] getName] -> level]} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= 60 * $dbu} continue
+
+  set nearest ""
+  set nearest_distance $distance
+  foreach buffer $gate_buffers {
+    if {![string match clkbuf_${level}_* [$buffer getName]]} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set candidate [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$candidate < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $candidate
+    }
+  }
+  if {$nearest eq "" || $nearest_distance > $distance - 30 * $dbu} continue
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  incr retapped
+  utl::info FLW 1323 [format "%s: clock from %s, %.1f um, in place of %s, %.1f um" [$inst getName] \
+    [$nearest getName] [expr {double($nearest_distance) / $dbu}] [[$driver getInst] getName] \
+    [expr {double($distance) / $dbu}]]
+}
+utl::info FLW 1324 "$retapped gates given a nearer clock driver"
+
+if {$retapped} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_stage_timing cts
+}
+
+# ------------------------------------------------------------------------------
 # Spare flops back
 # ------------------------------------------------------------------------------
 
