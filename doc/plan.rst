@@ -1030,31 +1030,46 @@ path-classes`` reports the classes on each placement of the grade.
 ---------------------
 
 The RTL of the grade changes only paths inside the block, and nothing seen at
-the ports changes. The table gives each planned change with its class and
-reason.
+the ports changes. Synthesis still runs ABC on the mapped logic, so a change
+is judged at placement and not by its gate count. The table gives each change
+that was made, with its class and reason.
 
 =================  ==========================================  ==========================================
 Class              Change                                      Reason
 =================  ==========================================  ==========================================
-Add cycle          operand select registers replicated per     each copy drives the 32 bits of its lane,
-                   lane                                        not 128, and the worst path starts at a
-                                                               select register
-Add cycle          accumulate and no-result decisions          each becomes one AND-OR of registers in
-                   computed per operand source before edge 2   the add cycle, instead of logic behind the
-                   and registered with the selects             selects
-Add cycle          addend gated by accumulate                  a packet that does not accumulate adds
-                                                               zero, so no multiplexer follows the adder
-Add cycle          clamp of ``agg_sat_add`` decided for both   the tail after the carry is one mux level
-                   values of the carry into the top group
-Egress and         ``out_credit``, then ``in_valid``, made     the port registers take no useful skew,
-ingress ports      the last mux selects of the credit count    and a register on ``out_credit`` would
-                   and ``in_ready``                            raise the credits needed for full rate
-Bypass select      fan-out copies of the packet address for    one address register no longer drives
-                   the stale lookup and the compares           the stale array's read select and every
-                                                               compare
+Add cycle          each lane has its own copy of the operand   each copy drives the 32 bits of its lane,
+                   selects and of accumulate (``keep``, since  not 128. The worst path of 1.0 starts at a
+                   synthesis merges equal registers)           select register behind four buffer levels
+Add cycle          accumulate and unicast formed for each      accumulate is a register in the add cycle
+                   operand source before edge 2, selected and  and the no-result decision one AND-OR of
+                   registered with the selects                 registers, off the sum's path
+Add cycle          the addend gated by accumulate              a packet that does not accumulate adds
+                                                               zero, so no 1,024-bit mux follows the
+                                                               adder and the overflow is the lanes' OR
+Egress port        the credit count and ``in_ready`` are       ``out_credit`` reaches the west edge from
+                   formed for both values of ``out_credit``,   the east pin; behind the wire it passed
+                   which selects in one AO22 ahead of each     eight levels of the count's logic, which
+                   register (``agg_late_select``)              ABC rebuilds from any RTL order
 =================  ==========================================  ==========================================
 
-Each change is measured with ``make path-classes`` on the grade's placement.
+Two planned changes were left out. The adder's clamp, decided for both values
+of the carry into the top group, measured worse in synthesis once ABC had
+mapped it. Copies of the packet address for the stale lookup were not
+made, because the bypass selects, which now include the per-lane copies of
+accumulate, met after the tree without them. The table gives the path
+classes at the grade's placement, before the tree, with ideal clocks (``make
+path-classes``). In fast_2 the worst egress path is a data register to its
+pin; ``out_credit`` is over +21 ps.
+
+=================  ====================  ====================
+Class              fast_0 (RTL of 1.3)   fast_2 (grade RTL)
+=================  ====================  ====================
+Egress port        -83.6 ps              +15.7 ps
+Ingress port       over +100 ps          +20.0 ps
+Add cycle          -35.3 ps              +24.0 ps
+Bypass select      +0.4 ps               -17.9 ps, 56 ends
+Bitmap cycle       -3.9 ps               +21.4 ps
+=================  ====================  ====================
 
 14.5 Clock tree
 ---------------

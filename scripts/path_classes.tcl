@@ -61,7 +61,7 @@ set classes {
   "macro address, write data" {-> .*u_(ram|state_ram)[^ ]*/[A-Za-z_]+(\[[0-9]+\])?$}
   "macro read"                {^.*u_(ram|state_ram)[^ ]*/clk }
   "add cycle"                 {-> .*u_rmw\.u_acc\[[0-9]+\]\.(row_stage\[0\]|saturated)}
-  "bypass select"             {-> .*(u_slot_state|u_rmw\.u_acc\[[0-9]+\])\.select_}
+  "bypass select"             {-> .*(u_slot_state|u_rmw\.u_acc\[[0-9]+\](\.u_lane\[[0-9]+\])?)\.(select_|accumulate)}
   "bitmap cycle"              {-> .*u_slot_state\.(state_stage\[0\]|decided_|[a-z_]*match_q|[a-z_]*present_q)}
   "credit and framing"        {-> .*u_ingress\.(credit_count|in_ready|second_pending|discarding|malformed|packet_valid|release_hold)}
   "other"                     {.}
