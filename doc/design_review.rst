@@ -203,4 +203,26 @@ R33   The locked bench of release 1.3 runs at 943 ps  minor     Every run of the
       would then be checked at the other grade's                keeps its 4.0 ns, and the bench, its runs and
       ratio of ``clk`` to ``ring_clk``, and no reset            bars are unchanged.
       or handshake case would run at 870 ps.
+R34   The locked bench's counters run fails at 870    minor     The bench is locked and is not changed. The     the bench, coverage and mutant checks of
+      ps on the RTL of 1.3 as on the grade's: its               run stays failing and is listed in              agg_slice_fast (open, in
+      model bounds a ring write's landing by windows            ``signoff/pending``. Coverage and the mutant    ``signoff/pending``); the same checks of
+      fixed in core cycles, and the 4.0 ns ring                 draws need every run to pass, so they are       agg_slice_fast-function, with that run
+      clock spans more core cycles at 870 ps. Neither           measured with that run alone at 943 ps.         at 943 ps (run fast_function3)
+      coverage nor the mutant draws can then be
+      measured.
+R35   With the test inputs free in the flow, as hold  minor     The grade's flow reading leaves the setup of    run fast_0 (the repair stalled at -74.3
+      repair needs, the scan enable tree has 494 ps             ``scan_mode`` and ``scan_en`` out of repair.    ps on an SE pin); sign-off's setup and
+      at 870 ps, and setup repair works on SE pins              Sign-off holds both at 0 in the functional      hold of agg_slice_fast in both modes
+      that no signed-off mode times at that period.             mode and times them at 10 ns in shift.
+R36   The released gate balance picks a late gate's   serious   The grade's post-tree hook gives a gate whose   runs fast_2 and fast_3 (insertion 353.9
+      tap by arrival alone and fed three west-edge              clock driver is over 60 um away the nearest     to 334.3 ps at SS); the clock report;
+      gates from a buffer 115 um away. Their 400                gate-tree buffer of the same level, and         sign-off's clocks check of agg_slice_fast
+      registers, ingress port registers among them,             repairs timing again.
+      stayed 35 ps behind the mean at FF, 42.4 ps
+      for the header registers against 43.5 allowed.
+R37   ``out_credit`` crosses the die from its east    serious   The count and ``in_ready`` are formed for both  runs fast_1 (-36.3 ps after the tree) and
+      pin to the credit count and ``in_ready`` in               values of ``out_credit``, which selects them    fast_2; sign-off's port budget and setup
+      the west, and ABC builds eight levels of logic            in one AO22 cell ahead of each register         checks of agg_slice_fast at SS
+      behind it whatever the RTL's order, since it              (``agg_late_select``), which synthesis keeps.
+      takes every input as arriving at once.
 ====  ==============================================  ========  ==============================================  ==========================================
