@@ -207,9 +207,9 @@ R34   The locked bench's counters run fails at 870    minor     The bench is loc
       ps on the RTL of 1.3 as on the grade's: its               run stays failing and is listed in              agg_slice_fast (open, in
       model bounds a ring write's landing by windows            ``signoff/pending``. Coverage and the mutant    ``signoff/pending``); the same checks of
       fixed in core cycles, and the 4.0 ns ring                 draws need every run to pass, so they are       agg_slice_fast-function, with that run
-      clock spans more core cycles at 870 ps. Neither           measured with that run alone at 943 ps.         at 943 ps (run fast_function3)
-      coverage nor the mutant draws can then be
-      measured.
+      clock spans more core cycles at 870 ps.                   measured with that run alone at 943 ps.         at 943 ps (run fast_function3)
+      Neither coverage nor the mutant draws can then
+      be measured.
 R35   With the test inputs free in the flow, as hold  minor     The grade's flow reading leaves the setup of    run fast_0 (the repair stalled at -74.3
       repair needs, the scan enable tree has 494 ps             ``scan_mode`` and ``scan_en`` out of repair.    ps on an SE pin); sign-off's setup and
       at 870 ps, and setup repair works on SE pins              Sign-off holds both at 0 in the functional      hold of agg_slice_fast in both modes
