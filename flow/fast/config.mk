@@ -46,3 +46,14 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/fast/post_cts.tcl
 
 # The flow's own reading adds one exception to the derived SDC
 export TIMING_SDC_FILE        = $(PROJECT_DIR)/flow/fast/timing.sdc
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The stage reads port budgets from the reference register of the routing
+# stage's SDC, and sign-off from the register nearest the mean on the final
+# layout. In run fast_3 the two differed by up to 11 ps on the ingress port
+# registers, which the stage read at +6.5 ps and sign-off at -4.3 ps, so hold
+# is repaired to 15 ps here.
+export ECO_HOLD_MARGIN        = 15

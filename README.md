@@ -302,7 +302,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3, beside the flow through placement with its log, floorplan and track-share checks and the early sign-off run (17 minutes in the CI rehearsal of release 1.3, runs/release_1_3.rst); release 1.2 has the function of release 1.1, so its function checks are those of 1.1 |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3 and of the 870 ps grade, beside the grade's flow through placement with its log, floorplan and track-share checks and the early sign-off run (26 minutes in a rehearsal beside a routing run, 11 passed; release 1.2 has the function of release 1.1, so its function checks are those of 1.1) |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
@@ -323,6 +323,11 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make metal-nets`, `make metal-map`, `make metal-timing`, `make metal-cost` | the nets whose wires differ from release 1.2's against the plan's list, the spare map of 1.3, the slack of every new path and the tapped nets' load, and wire, vias and masks of the changed nets |
 | `make signoff-1.3` | releases 1.0 to 1.2 where they are not current, the metal fix to GDS, the sign-off run of `signoff/agg_slice_1_3.toml`, the project's own checks on the fixed database and the views of 1.3 |
 | `make views-1.3` | the views of release 1.3 under `build/metal/views`, each read back, with the abstract's pins compared to release 1.0's |
+| `make fast-constraints` | the grade's SDC of both modes, derived from the 1.06 GHz SDC with the period set to 870 ps; `make check-fast-constraints` fails when the committed copy differs |
+| `make fast-place`, `make fast-cts`, `make fast-gds` | the stages of release 1.0 for the 870 ps grade, on `rtl_fast/` with `flow/fast/config.mk`, under `build/fast/flow`; every check target of release 1.0 runs on the grade as `make fast-TARGET` |
+| `make path-classes CLASSES_ODB=...` | setup slack at 870 ps by path class on any placed or routed database |
+| `make signoff-fast` | the grade to GDS, the sign-off run of `signoff/agg_slice_fast.toml`, the project's own checks on the grade's final database and the views of the grade |
+| `make views-fast` | the views of the grade under `build/fast/views`, each read back, with the abstract's pins compared to release 1.0's |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
