@@ -100,3 +100,54 @@ ungated port registers (``credits_free``, ``in_ready``, ``out_valid``) lie 30
 to 34 ps ahead of the mean at SS, within the 43.5 ps allowed but with less
 margin than at FF, because the gated registers' delay grows more from FF to
 SS than the ungated ones'.
+
+5. fast_3: routing and sign-off
+===============================
+
+Global route had no overflow and read setup at +18.2 ps and hold at +12.3 ps
+(SS) and +9.6 ps (FF). Detailed routing ended with no violation, and the ECO
+stage read the extracted database at +17.8 ps of setup and +2.0 ps of hold
+at FF, and repaired the one endpoint under its 5 ps margin::
+
+    route_func timing slow  setup WNS     17.8 TNS        0.0 hold WNS      6.5 TNS        0.0
+    route_func timing fast  setup WNS    168.6 TNS        0.0 hold WNS      2.0 TNS        0.0
+
+Sign-off of ``agg_slice_fast`` on the final database passed 23 checks and
+ended in SIGNOFF FAIL on hold and on the gate-level runs of the locked
+bench's counters run (section 4 of run fast_0). Setup met at every corner,
+and hold missed on input ports of the ingress registers::
+
+    fail hold/func/SS: -0.003419 ns (at least 0), in_data[315] to u_ingress.first_beat[315]$_DFF_P_/D; 2 of 17222 endpoints miss
+    fail hold/func/FF: -0.001252 ns (at least 0), in_data[159] to u_ingress.second_beat[159]$_DFF_P_/D; 5 of 17222 endpoints miss
+    fail hold/shift/SS: -0.004303 ns (at least 0), in_data[315] to u_ingress.first_beat[315]$_DFF_P_/D; 2 of 17228 endpoints miss
+
+Sign-off takes the port budgets from the register nearest the mean on the
+final layout (``u_rmw.u_acc[1].payload[45]`` here), and the ECO stage from
+the reference register that the routing stage's SDC carries
+(``u_result.out_data[36]``). The stage read these paths at +6.5 ps or more.
+The grade's ECO stage therefore repairs hold to 15 ps (run fast_4).
+
+The table gives the figures of fast_3 in sign-off and the project's own
+checks.
+
+===================================  ============================================
+Item                                 fast_3
+===================================  ============================================
+Setup, func, SS / TT / FF            +17.7 / +106.7 / +160.5 ps
+Setup, shift, SS                     +834.0 ps
+Hold, func, SS / TT / FF             -3.4 / +2.0 / -1.3 ps
+Port registers from the mean         29.1 ps at SS, 18.9 ps at TT (limit 43.5)
+Clock-pin slew at TT                 44.7 ps (limit 60)
+Insertion, routed (clock report)     319.1 ps at SS, 200.4 ps at FF
+Register skew (clock report)         64.4 ps at SS, 37.2 ps at FF
+Static IR drop                       2.55% VDD, 1.92% VSS
+Power (workload at 870 ps, TT)       44.78 mW, 29.31 mW of it in the macros
+Macro power in the IR run            3.25 to 3.27 mW each accumulator macro,
+                                     3.23 mW state macro
+placed_cells, synthesized cells      43,151, 35,355
+SLVT share                           11.8% (5,071 of 43,151)
+Track share M6, M7                   10.8%, 21.8%
+Spare distance                       worst 32.0 um (limit 40)
+Scan chains                          8 of 1,001 to 1,002 flops
+Routing, DRC                         0 violations, 0 markers
+===================================  ============================================

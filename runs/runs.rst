@@ -15,7 +15,10 @@ report's, which matches it. The spare12 runs were not timed, except
 spare12_8, whose figures are sign-off's, and their DRC column holds the
 markers on the tie nets. The metal13 runs give sign-off's figures, and their
 DRC column holds the markers on the changed nets in the edited database.
-A dash marks a figure that the stage does not give.
+The runs of the 870 ps grade (fast_0 to fast_3) give the flow's reading
+after the tree, retime_1_0 the path-class report of release 1.0's database,
+and fast_3 sign-off's figures. A dash marks a figure that the stage does not
+give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 Run          Stage      WNS ps   TNS ps    Hold       Ovfl.  DRC    Core um2    Outcome
@@ -83,6 +86,19 @@ metal13_2    sign-off   +21.5    0.0       +3.7 FF    \-     0      35,622      
 release_1_3  metal fix  +21.5    0.0       +3.7 FF    \-     0      35,622      releases 1.0 to 1.3 SIGNOFF PASS, 1.3
              and                                                                with the release bars too
              sign-off
+retime_1_0   routed     -51.5    \-        \-         \-     \-     35,622      release 1.0's database at 870 ps: add
+             1.0 db                                                             cycle, bypass select and out_credit fail
+fast_0       clock      -18.8    -18.8     +9.6 FF    \-     \-     35,622      grade flow on 1.3's RTL; repair stalled
+                                                                                on scan_en until the flow reading left
+                                                                                it out; insertion 358 ps, not routed
+fast_1       clock,     -36.3    -107.7    +9.9 FF    0      0      35,622      add-cycle RTL; out_credit fails, 61.1 ps
+             routed                                                             clock slew at FF; routed clean in its
+             apart                                                              own folder (38.5 min)
+fast_2       clock      +19.3    0.0       +9.6 FF    \-     \-     35,622      late select on out_credit, 60 um leaves;
+                                                                                insertion 353.9 ps, gate fed from 115 um
+fast_3       GDS and    +17.7    0.0       -3.4 SS    0      0      35,622      gate clock wires; sign-off fails hold on
+             sign-off                                                           7 ingress inputs and the locked bench's
+                                                                                counters run
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a
