@@ -43,6 +43,12 @@ every cell, its place and the fill stay as in release 1.2, and only wires and
 vias change. Its own sign-off configuration ended in SIGNOFF PASS, with the
 release bars too (section Release 1.3 below).
 
+Release 2.0, a 1.15 GHz grade (870 ps at SS) with the function of release
+1.3 in the same die and pins, is implemented from its own RTL but **not yet
+signed off or released**: its last routed run met setup at every corner and
+missed hold by up to 4.3 ps on seven ingress input paths, and the locked
+bench fails one run at 870 ps (section Release 2.0 below).
+
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
 of 46%. The RTL is frozen (RMW_DEPTH 4).
@@ -80,7 +86,8 @@ Figures that rest on the typical-only FakeRAM views are estimates.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These weaknesses remain:
+`signoff/pending` holds the open items of the 870 ps grade alone; releases
+1.0 to 1.3 have none. These weaknesses remain:
 
 - Two control mutants of the ring handshake survive (90, the request term of
   a stalled release, and 98, the capture enable of the access registers), 18
@@ -140,6 +147,25 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
 - Release 1.2: the router does not judge corner spacing against the special
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
+
+- Release 2.0: the grade is not signed off. Hold missed by 4.3 ps at SS in
+  run fast_3 on ingress input paths; the ECO stage of the grade now repairs
+  hold to 15 ps, and its run (fast_4) had not reached sign-off when this was
+  written. No release run of 2.0 has been made.
+- Release 2.0: the locked bench's counters run fails at 870 ps (with the RTL
+  of 1.3 too), so sign-off's bench and gate-level checks of the grade fail on
+  that run and its coverage and mutant checks cannot be measured; all stand
+  in `signoff/pending`, with the figures of `signoff/agg_slice_fast_function.toml`,
+  which runs that one run at 943 ps.
+- Release 2.0: three mutant survivors that release 1.3's draws did not leave
+  stand in `signoff/pending` with their causes: the credit select of count
+  bit 7, which no reachable count uses, and two carry terms of single adder
+  lanes that the locked bench's payloads do not exercise.
+- Release 2.0: the ECO stage and sign-off read the port budgets from
+  different reference registers, about 11 ps apart on the ingress port
+  registers at SS in run fast_3.
+- Release 2.0: `flow/fast/spare_cells.tcl` repeats the cluster placement of
+  `eco/spare_cells.tcl`, which stays as released.
 
 The design has one level, so no flat timing script is needed. The SDC sets no
 limit on clock-path slew, so no clock slew script of the project's own is
@@ -287,6 +313,78 @@ The clock report leaves the unused spare flops' tied CLK pins out and fails
 on a register clock pin that no clock reaches. The views of 1.3 (`make
 views-1.3`) replace those of 1.2 at the chip, with the same pins. Release 1.3
 is made from commit 4ac2a91 (runs/release_1_3.rst).
+
+## Release 2.0: the 870 ps grade
+
+Release 2.0 is a second speed grade of the slice for a new mask set: the
+function of release 1.3, implemented from RTL and closed at 870 ps (1.15 GHz)
+at SS in the die of the 1.06 GHz grade, with the 1.0 port list, pin sides and
+pin order (plan, section 14). Its RTL is `rtl_fast/`, its SDC
+`constraints/fast/` (the 1.06 GHz SDC with the period set once, made by `make
+fast-constraints`), its settings `flow/fast/config.mk` over those of the 1.06
+GHz grade, and its sign-off `signoff/agg_slice_fast.toml` with the locked
+limits of the grade alone. It builds in `build/fast` with the `fast-*`
+targets, `make signoff-fast` and `make views-fast`. Releases 1.0 to 1.3 keep
+their RTL, constraints and flow scripts.
+
+The grade is **not signed off yet**, and release 2.0 has not been made: no
+release run from a clean checkout has been started. The last routed run,
+fast_3, met setup at every corner (+17.7 ps at SS) and missed hold by 4.3 ps
+on seven ingress input paths, which the ECO stage now repairs to a wider
+margin (run fast_4, under way when these figures were written). What
+changed, by path class:
+
+- The add cycle: each adder lane has its own copy of the operand selects and
+  of accumulate, formed before edge 2, and the addend is gated by accumulate
+  instead of a mux after the adder (release 1.0's database at 870 ps: -51.5
+  ps; the grade's placement: +24.0 ps).
+- The credit path: `out_credit` selects the credit count and `in_ready` in one
+  AO22 cell ahead of each register (`agg_late_select`), since ABC rebuilt
+  eight levels of logic behind the 220 um wire from the east pin (-36.3 ps
+  after the tree in fast_1, +15.7 ps or better at the placement of fast_2).
+- The tree: leaf clusters of 60 um, and a gate whose tree driver is over 60
+  um away takes the nearest gate-tree buffer after the released gate balance
+  (insertion 353.9 to 334.3 ps estimated, 319.1 ps routed).
+- The spares of release 1.2 (40 clusters, same make-up) are placed by the
+  flow before the tree, with LVT flops (worst register 32.0 um from a
+  complete cluster).
+- The flow's reading leaves the setup of the free test inputs out of repair,
+  since sign-off holds them in func and times them at 10 ns in shift.
+
+The table gives the grade (run fast_3, made from the scripts of commit
+f461258, sign-off of `agg_slice_fast` and the project's own checks) against
+release 1.3 (its release run, runs/release_1_3.rst). Figures
+that rest on the FakeRAM views are estimates.
+
+| Figure | Release 1.3 (943 ps) | Grade, fast_3 (870 ps) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, with the release bars | SIGNOFF FAIL: hold and the locked bench's counters run at gate level; bench, coverage and mutants open |
+| Setup, func, SS / TT / FF | +21.5 / +147.2 / +203.4 ps | +17.7 / +106.7 / +160.5 ps |
+| Hold, worst, SS / TT / FF | +18.3 / +10.9 / +3.7 ps | -4.3 / +1.4 / -1.5 ps |
+| Power (workload, TT) | 41.42 mW | 44.78 mW |
+| Macro power in the IR run, accumulator and state macros | 3.01 to 3.02 mW, 2.99 mW (release 1.0) | 3.25 to 3.27 mW, 3.23 mW (floors 3.25 and 1.09 mW) |
+| Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.55% / 1.92% |
+| placed_cells, synthesized cells | 39,767, 32,720 | 43,151, 35,355 |
+| Hold buffers | 2,314 (release 1.0) | 2,779 |
+| SLVT share | 14.2% | 11.8% |
+| Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 319.1 / 200.4 ps |
+| Register skew, SS / FF | 49.4 / 37.8 ps | 64.4 / 37.2 ps |
+| Port registers from the mean, SS | 23.9 ps (limit 47.2) | 29.1 ps (limit 43.5) |
+| Track share M6, M7 | 10.8%, 21.8% | 10.8%, 21.8% |
+| Wire, vias | 425,459 um, 432,460 | 427,801 um, 450,551 |
+| Time to the verdict | 4 h 25 min for releases 1.0 to 1.3 from an empty folder | synthesis to GDS 2 h 11 min with one tree built twice (fast_2 and fast_3), sign-off 20 min, on a shared machine |
+
+The locked bench of release 1.3 fails its counters run at 870 ps on the RTL
+of 1.3 as on the grade's: its model bounds a ring write's landing by windows
+fixed in core cycles, which the 4.0 ns ring clock outlasts at 870 ps. The run
+stays failing and is listed in `signoff/pending` with the coverage and mutant
+checks that need it. `signoff/agg_slice_fast_function.toml` runs it at 943 ps
+and every other run at 870 ps: bench 16 of 16, 100% of lines and branches,
+default draw 30 of 30 and 18 of 20, seeds 1 to 3: 29, 28 and 30 of 30, 19,
+18 and 20 of 20. The survivors that release 1.3's draws did not leave (an
+unreachable bit of the credit select, two carry terms of one adder lane each)
+are listed in `signoff/pending` with their causes (runs/fast_0.rst,
+runs/fast_1.rst).
 
 ## Tools
 
