@@ -530,7 +530,36 @@ out a register clock pin on a tie net, counts it apart, and fails on a
 register clock pin that no clock reaches. The scan flush keeps the taken
 spares (``SCAN_TAKEN``) in its simulation and leaves out the free ones.
 
-14. Open items
+14. Release 2.0: the 870 ps grade
+=================================
+
+Release 2.0 is a second grade of the block for a chip whose core clock runs
+at 870 ps (1.15 GHz) at SS. Its function, ports, registers, pin sides, pin
+order and die are those of release 1.3, so its abstract takes the place of
+1.3's in the same floorplan (plan, section 14). ``make views-fast`` writes its
+views into ``build/fast/views`` and compares the abstract's pins with release
+1.0's. The table gives what changes for the chip, from run fast_3.
+
+======================  =====================================  =====================================
+Item                    Release 1.3                            Release 2.0
+======================  =====================================  =====================================
+``clk`` period at SS    943 ps, range to 4.0 ns                870 ps, range to 4.0 ns
+Port budgets outside    377 ps ingress, 471 ps egress          348 ps ingress, 435 ps egress
+Mean clock arrival      245 ps at SS                           266 ps at SS
+Liberty models          ``agg_slice_ss/tt/ff.lib`` of 1.3      those of the grade, written at 870 ps
+Workload power at TT    41.4 mW                                44.8 mW (estimate)
+Static IR drop          2.29% VDD, 1.71% VSS                   2.55% VDD, 1.92% VSS (estimate)
+SDC of both modes       ``constraints/*.sdc``                  ``constraints/fast/*.sdc``
+======================  =====================================  =====================================
+
+The chip's tree must clock the parser's and the traffic manager's registers
+at the arrival at the block's ``clk`` pin plus the mean of the grade's own
+Liberty model, since it is later than that of the 1.06 GHz grade. The ring
+clock, the resets, the credits and the scan ports are unchanged. The grade
+carries 40 spare clusters placed by its own flow, with LVT flops, and its
+spare map is ``spare_map.rpt`` in the reports of ``build/fast/flow``.
+
+15. Open items
 ==============
 
 The block signs off (run full_3). The following items stay open for chip
