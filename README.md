@@ -365,7 +365,7 @@ that rest on the FakeRAM views are estimates.
 | Macro power in the IR run, accumulator and state macros | 3.01 to 3.02 mW, 2.99 mW (release 1.0) | 3.25 to 3.27 mW, 3.23 mW (floors 3.25 and 1.09 mW) |
 | Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.55% / 1.92% |
 | placed_cells, synthesized cells | 39,767, 32,720 | 43,151, 35,355 |
-| Hold buffers | 2,314 (release 1.0) | 2,779 |
+| Hold buffers | 2,314 (release 1.0) | 3,351 |
 | SLVT share | 14.2% | 11.8% |
 | Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 319.1 / 200.4 ps |
 | Register skew, SS / FF | 49.4 / 37.8 ps | 64.4 / 37.2 ps |
