@@ -1127,3 +1127,36 @@ The grade's limits set ``cells`` to 64,000. Sign-off allows 1.5 times it in
 synthesized cells, a ceiling of 96,000, which is twice the specification's
 estimate of 48,000. The 1.06 GHz limits set ``cells`` to 96,000, so their
 ceiling is 144,000 (section 8).
+
+14.9 Exceptions at 870 ps
+-------------------------
+
+The grade's SDC keeps the exceptions of the 1.06 GHz grade, with the bound
+set to the new period. The table argues each one again at 870 ps.
+
+========================================  ==================================================
+Exception                                 Reason at 870 ps
+========================================  ==================================================
+``set_max_delay 870`` between ``clk``     The request and acknowledge pass two-flop
+and ``ring_clk``, no hold check           synchronizers, and the address, data and read data
+                                          are held while the handshake is open. With the
+                                          bound of one core period the data settles before
+                                          the synchronized request, which needs a second
+                                          core edge, can use it, at any ratio of the
+                                          clocks. The ring and handshake runs of the bench
+                                          cover it at 870 ps, and sign-off's crossings
+                                          check passes
+``set_max_delay 870`` from ``rst_n`` and  Each reaches only the first stage of its three-
+``ring_rst_n``, no hold check             stage reset synchronizer, whose release is timed
+                                          from the second stage
+Ring ports against ``clk`` false, flow     With ``scan_mode`` free, ``clk`` reaches the ring
+reading only                              node through the clock mux; the ring ports are
+                                          timed against ``ring_clk`` in func and against
+                                          ``clk`` in shift
+Setup from ``scan_mode`` and ``scan_en``  Sign-off holds both at 0 in func and times them at
+false, flow reading only                  10 ns in shift, so their setup at 870 ps exists in
+(``flow/fast/timing.sdc``)                neither signed-off mode (run fast_0)
+========================================  ==================================================
+
+Sign-off's exceptions, constrained and sdc checks passed on run fast_3 with
+these constraints.
