@@ -116,8 +116,8 @@ metal fix rule check       round 1 of metal13_1, a real miss of the router  fail
                                                                             ``_23494_``, blocked for round 2
 spare map of 1.3           release 1.2's final DEF, where no spare is       fails, ``no spare is taken``
                            taken
-grade constraints check    ``constraints/fast/func.sdc`` with the crossing  fails, ``constraints/fast/func.sdc
-                           bound left at 943                                differs from its source``
+grade constraints check    ``constraints/fast/func.sdc`` with the crossing  fails, the file differs from its
+                           bound left at 943                                source (``make check-fast-constraints``)
 =========================  ===============================================  ==========================================
 
 Each SATURATED case of release 1.3 ran alone (``+test=`` with its own name)
