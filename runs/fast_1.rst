@@ -148,6 +148,6 @@ placed_cells, synthesized cells      43,151, 35,355
 SLVT share                           11.8% (5,071 of 43,151)
 Track share M6, M7                   10.8%, 21.8%
 Spare distance                       worst 32.0 um (limit 40)
-Scan chains                          8 of 1,001 to 1,002 flops
+Scan chains                          8 of 1,001 to 1,002 flops, flush passed
 Routing, DRC                         0 violations, 0 markers
 ===================================  ============================================

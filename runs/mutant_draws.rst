@@ -160,7 +160,44 @@ draw set aside mutant 7 by rule and seed 2 set aside mutants 6 and 10, and
 seeds 1 and 2 each replaced one control mutant that a proof showed to be
 equivalent.
 
-6. Bench
+6. The 870 ps grade
+===================
+
+The locked bench fails its counters run at 870 ps (runs/fast_0.rst), and
+sign-off's mutant check needs every run to pass with no mutant on, so the
+draws of the grade ran on ``signoff/agg_slice_fast_function.toml``, which runs
+that one run at 943 ps and every other run at 870 ps, with the RTL of commit
+ef8b184 (``rtl_fast/``). The table gives each draw.
+
+=======  ======================================  =======  =======  =====  ================
+Draw     Output                                  All      Control  Time   Survivors
+=======  ======================================  =======  =======  =====  ================
+default  ``build/signoff/fast_function3``        30 / 30  18 / 20  326 s  90, 97
+seed 1   ``build/signoff/fast_function3_seed1``  29 / 30  19 / 20  326 s  10, 107
+seed 2   ``build/signoff/fast_function3_seed2``  28 / 30  18 / 20  336 s  14, 26, 92, 98
+seed 3   ``build/signoff/fast_function3_seed3``  30 / 30  20 / 20  285 s  none
+=======  ======================================  =======  =======  =====  ================
+
+The control survivors are the handshake mutants of releases 1.1 and 1.3 under
+new numbers: the request term of a stalled release (90, 107) and the capture
+enable of the access registers (97, 92, 98). Three survivors are new, and
+each stands in ``signoff/pending`` with its cause, because the bench is
+locked:
+
+- 10 of seed 1, the credit select stuck at 0 on bit 7 of the count
+  (``agg_late_select``). Bit 7 of the count is 0 in every reachable state,
+  since the count never exceeds ``EGRESS_CREDITS`` (16), so no run can show
+  it.
+- 14 of seed 2, ``bit_propagate[28]`` stuck at 1 in the group propagate of
+  adder lane 5, and 26 of seed 2, ``bit_generate[24]`` stuck at 0 in the
+  carry-low sum of adder lane 10. Each changes one lane's sum only for
+  operand bits that no run gave that lane. They are mutants 13 and 25 of
+  release 1.3's seed 2 draw, which the run ``test=random,seed=12`` caught at
+  943 ps. At 870 ps the ring clock spans more core cycles, so that run's
+  traffic takes another course, and no run caught them. This cause is read
+  from the two draws and was not tested further.
+
+7. Bench
 ========
 
 Bench and coverage passed on releases 1.0 and 1.1 with the bench of commit
@@ -198,7 +235,7 @@ The runs of releases 1.0 and 1.1 wrote ``build/signoff/tb13_bench_1_0`` and
 ``build/signoff/tb13_bench_1_1``. Release 1.3 covers 396 lines and 116
 branches, against 391 and 114 in release 1.1.
 
-7. Not checked
+8. Not checked
 ==============
 
 The claim that the surviving mutants 90, 92, 96, 98 and 103 (102 in release

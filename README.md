@@ -160,7 +160,8 @@ Figures that rest on the typical-only FakeRAM views are estimates.
 - Release 2.0: three mutant survivors that release 1.3's draws did not leave
   stand in `signoff/pending` with their causes: the credit select of count
   bit 7, which no reachable count uses, and two carry terms of single adder
-  lanes that the locked bench's payloads do not exercise.
+  lanes, which release 1.3's random run caught at 943 ps and no run of the
+  locked bench catches at 870 ps.
 - Release 2.0: the ECO stage and sign-off read the port budgets from
   different reference registers, about 11 ps apart on the ingress port
   registers at SS in run fast_3.
