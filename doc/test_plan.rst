@@ -311,3 +311,22 @@ written together with the request, at least two core edges before the
 capture, because the request passes a two-flop synchronizer. The copy that
 the core uses is therefore the same in every case unless the core period is
 longer than four ring cycles.
+
+5. The 870 ps grade
+===================
+
+The grade runs the bench of release 1.3 unchanged, each run at
+``+period_ns=0.870`` unless it sets its own period (``design_fast.json``).
+Eleven of the twelve runs pass. The counters run fails in two cases,
+``clear_with_rule_errors`` and ``saturated_clear_meets_set``, on the RTL of
+release 1.3 as on the grade's. Both sweep a ring write across packets, and
+the model bounds where such a write lands by windows fixed in core cycles,
+which the 4.0 ns ring clock outlasts at 870 ps. The same run passes at 943
+ps. The bench is locked for the grade, so the run stays failing and stands
+in ``signoff/pending``. Coverage and the mutant draws, which need every run
+to pass, are measured with that run alone at 943 ps
+(``signoff/agg_slice_fast_function.toml``). Three survivors of those draws
+are new against release 1.3 (runs/mutant_draws.rst, section 6): the credit
+select of bit 7 of the count, which no reachable count sets, and two carry
+terms of single adder lanes, which the random run caught at 943 ps and no run
+catches at 870 ps.
