@@ -1013,6 +1013,14 @@ Bypass select     -19.9 ps             into ``u_rmw.u_acc[4].select_bypass[1]``
 Egress port       -2.9 ps   1          ``out_credit`` to ``u_ingress.credits_free[7]``
 ================  ========  =========  ==============================================================
 
+The report of ``make path-classes`` on that database (run retime_1_0) reads::
+
+    class                         worst ps    failing  worst path
+    egress port                       -2.9          1  out_credit -> u_ingress.credits_free[7]$_SDFF_PP0_
+    add cycle                        -51.5        832  u_rmw.u_acc[4].select_bypass[2]$_DFF_P_ -> u_rmw.u_acc[4].row_stage[0].row[37]$_DFF_P_
+    bypass select                    -22.3         21  u_slot_state.packet_address_q[1]$_DFF_P_ -> u_slot_state.select_ram_q$_DFF_P_
+    bitmap cycle                      67.5          0  u_slot_state.u_state.u_macro/rd_out[15] -> u_slot_state.ram_match_q$_DFF_P_
+
 No path of the other classes is within 100 ps of failing: the ingress port,
 credit and framing, the ring port and crossings, the scan ports, the macro
 address and write data, the macro read and the bitmap cycle.
