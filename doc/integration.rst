@@ -538,7 +538,7 @@ at 870 ps (1.15 GHz) at SS. Its function, ports, registers, pin sides, pin
 order and die are those of release 1.3, so its abstract takes the place of
 1.3's in the same floorplan (plan, section 14). ``make views-fast`` writes its
 views into ``build/fast/views`` and compares the abstract's pins with release
-1.0's. The table gives what changes for the chip, from run fast_3.
+1.0's. The table gives what changes for the chip, from run fast_4.
 
 ======================  =====================================  =====================================
 Item                    Release 1.3                            Release 2.0
@@ -547,8 +547,8 @@ Item                    Release 1.3                            Release 2.0
 Port budgets outside    377 ps ingress, 471 ps egress          348 ps ingress, 435 ps egress
 Mean clock arrival      245 ps at SS                           266 ps at SS
 Liberty models          ``agg_slice_ss/tt/ff.lib`` of 1.3      those of the grade, written at 870 ps
-Workload power at TT    41.4 mW                                44.8 mW (estimate)
-Static IR drop          2.29% VDD, 1.71% VSS                   2.55% VDD, 1.92% VSS (estimate)
+Workload power at TT    41.4 mW                                44.9 mW (estimate)
+Static IR drop          2.29% VDD, 1.71% VSS                   2.56% VDD, 1.92% VSS (estimate)
 SDC of both modes       ``constraints/*.sdc``                  ``constraints/fast/*.sdc``
 ======================  =====================================  =====================================
 

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. fast_1.rst    trees of the 870 ps grade, fast_1 to fast_3
+.. fast_1.rst    trees and routing of the 870 ps grade
 .. ============================================================================
 
-============================================
-Runs fast_1 to fast_3: the grade's trees
-============================================
+=====================================================
+Runs fast_1 to fast_4: the grade's trees and routing
+=====================================================
 
 1. Runs
 =======
@@ -151,3 +151,46 @@ Spare distance                       worst 32.0 um (limit 40)
 Scan chains                          8 of 1,001 to 1,002 flops, flush passed
 Routing, DRC                         0 violations, 0 markers
 ===================================  ============================================
+
+6. fast_4: hold repaired to 15 ps
+=================================
+
+fast_4 took fast_3's routed database through the ECO stage again with a hold
+margin of 15 ps, in a copy of the build folder, then the final report and
+the GDS. The stage found 1,377 endpoints under the margin, repaired them, and
+routed 2,673 nets again with no violation left::
+
+    [INFO RSZ-0046] Found 1377 endpoints with hold violations.
+    [INFO FLW-0981] 2673 nets routed again after the repair
+    final_func timing slow  setup WNS      2.9 TNS        0.0 hold WNS     16.1 TNS        0.0
+    final_func timing fast  setup WNS    167.4 TNS        0.0 hold WNS     10.6 TNS        0.0
+
+Sign-off ended in SIGNOFF OPEN, with every failing item on the locked bench's
+counters run::
+
+    PASS  slack        36 of 36 items passed, 171 s
+    PASS  clocks       13 of 13 items passed, 993 s
+    OPEN  gatesim      22 of 24 items passed, 1134 s
+    SIGNOFF OPEN agg_slice_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The hold buffers cost setup: the worst path at SS went from +17.7 to +2.9
+ps, in the add cycle. The table compares the two runs in sign-off.
+
+===================================  ===================  ===================
+Item                                 fast_3               fast_4
+===================================  ===================  ===================
+Setup, func, SS / TT / FF            +17.7 / +106.7 /     +2.9 / +105.1 /
+                                     +160.5 ps            +160.3 ps
+Hold, worst, SS / TT / FF            -4.3 / +1.4 / -1.5   +5.9 / +12.4 / +2.9
+                                     ps                   ps
+Port registers from the mean, SS     29.1 ps              29.4 ps
+Power (workload at 870 ps, TT)       44.78 mW             44.91 mW
+Static IR drop, VDD / VSS            2.55% / 1.92%        2.56% / 1.92%
+placed_cells                         43,151               44,512
+Hold buffers                         3,351                4,712
+Wire, vias                           427,801 um, 450,551  429,377 um, 458,351
+===================================  ===================  ===================
+
+Not done in this run: a release run from a clean checkout. The ECO stage's
+reading of port hold still differs from sign-off's, and the 15 ps margin
+covers it here without a fix of the cause.

@@ -17,7 +17,7 @@ markers on the tie nets. The metal13 runs give sign-off's figures, and their
 DRC column holds the markers on the changed nets in the edited database.
 The runs of the 870 ps grade (fast_0 to fast_3) give the flow's reading
 after the tree, retime_1_0 the path-class report of release 1.0's database,
-and fast_3 sign-off's figures. A dash marks a figure that the stage does not
+and fast_3 and fast_4 sign-off's figures. A dash marks a figure that the stage does not
 give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
@@ -99,6 +99,9 @@ fast_2       clock      +19.3    0.0       +9.6 FF    \-     \-     35,622      
 fast_3       GDS and    +17.7    0.0       -3.4 SS    0      0      35,622      gate clock wires; sign-off fails hold on
              sign-off                                                           7 ingress inputs and the locked bench's
                                                                                 counters run
+fast_4       ECO and    +2.9     0.0       +2.9 FF    \-     0      35,622      fast_3 with hold repaired to 15 ps:
+             sign-off                                                           SIGNOFF OPEN, 24 passed, only the locked
+                                                                                bench's counters run open
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

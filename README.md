@@ -44,10 +44,13 @@ vias change. Its own sign-off configuration ended in SIGNOFF PASS, with the
 release bars too (section Release 1.3 below).
 
 Release 2.0, a 1.15 GHz grade (870 ps at SS) with the function of release
-1.3 in the same die and pins, is implemented from its own RTL but **not yet
-signed off or released**: its last routed run met setup at every corner and
-missed hold by up to 4.3 ps on seven ingress input paths, and the locked
-bench fails one run at 870 ps (section Release 2.0 below).
+1.3 in the same die and pins, is implemented from its own RTL and closed in
+layout, but **not signed off and not yet released**. Its last run, fast_4,
+ended in SIGNOFF OPEN: 24 checks passed, timing at every corner and mode
+among them (setup +2.9 ps at SS, hold +2.9 ps at FF), and the only open items
+are the locked bench's counters run, which fails at 870 ps on the RTL of 1.3
+too, and the coverage, mutant and gate-level checks that need it (section
+Release 2.0 below).
 
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
@@ -148,10 +151,10 @@ Figures that rest on the typical-only FakeRAM views are estimates.
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
 
-- Release 2.0: the grade is not signed off. Hold missed by 4.3 ps at SS in
-  run fast_3 on ingress input paths; the ECO stage of the grade now repairs
-  hold to 15 ps, and its run (fast_4) had not reached sign-off when this was
-  written. No release run of 2.0 has been made.
+- Release 2.0: the grade is not signed off, and no release run of 2.0 has
+  been made. Its last run, fast_4, ended in SIGNOFF OPEN: every open item is
+  the locked bench's counters run at 870 ps or a check that needs it. Setup
+  at SS has +2.9 ps and hold at FF +2.9 ps, so the margins are small.
 - Release 2.0: the locked bench's counters run fails at 870 ps (with the RTL
   of 1.3 too), so sign-off's bench and gate-level checks of the grade fail on
   that run and its coverage and mutant checks cannot be measured; all stand
@@ -164,7 +167,9 @@ Figures that rest on the typical-only FakeRAM views are estimates.
   locked bench catches at 870 ps.
 - Release 2.0: the ECO stage and sign-off read the port budgets from
   different reference registers, about 11 ps apart on the ingress port
-  registers at SS in run fast_3.
+  registers at SS in run fast_3. The grade's ECO stage repairs hold to 15 ps
+  to cover it, which added 1,361 hold buffers and took 14.8 ps of setup at SS
+  in run fast_4; the cause is not fixed.
 - Release 2.0: `flow/fast/spare_cells.tcl` repeats the cluster placement of
   `eco/spare_cells.tcl`, which stays as released.
 
@@ -328,12 +333,14 @@ limits of the grade alone. It builds in `build/fast` with the `fast-*`
 targets, `make signoff-fast` and `make views-fast`. Releases 1.0 to 1.3 keep
 their RTL, constraints and flow scripts.
 
-The grade is **not signed off yet**, and release 2.0 has not been made: no
-release run from a clean checkout has been started. The last routed run,
-fast_3, met setup at every corner (+17.7 ps at SS) and missed hold by 4.3 ps
-on seven ingress input paths, which the ECO stage now repairs to a wider
-margin (run fast_4, under way when these figures were written). What
-changed, by path class:
+The grade is **not signed off**, and release 2.0 has not been made: no
+release run from a clean checkout has been started. Its last run, fast_4,
+ended in SIGNOFF OPEN with 24 checks passed and every open item on the locked
+bench's counters run (below). Run fast_3 had met setup (+17.7 ps) and missed
+hold by 4.3 ps on seven ingress input paths; fast_4 repaired hold to 15 ps in
+the ECO stage and met both, with setup at +2.9 ps.
+
+What changed, by path class:
 
 - The add cycle: each adder lane has its own copy of the operand selects and
   of accumulate, formed before edge 2, and the addend is gated by accumulate
@@ -345,35 +352,37 @@ changed, by path class:
   after the tree in fast_1, +15.7 ps or better at the placement of fast_2).
 - The tree: leaf clusters of 60 um, and a gate whose tree driver is over 60
   um away takes the nearest gate-tree buffer after the released gate balance
-  (insertion 353.9 to 334.3 ps estimated, 319.1 ps routed).
+  (insertion 353.9 to 334.3 ps estimated, 319.1 ps routed in fast_4).
 - The spares of release 1.2 (40 clusters, same make-up) are placed by the
   flow before the tree, with LVT flops (worst register 32.0 um from a
   complete cluster).
 - The flow's reading leaves the setup of the free test inputs out of repair,
   since sign-off holds them in func and times them at 10 ns in shift.
 
-The table gives the grade (run fast_3, made from the scripts of commit
-f461258, sign-off of `agg_slice_fast` and the project's own checks) against
-release 1.3 (its release run, runs/release_1_3.rst). Figures
-that rest on the FakeRAM views are estimates.
+The table gives the grade (run fast_4, made from the scripts of commit
+a63d161, sign-off of `agg_slice_fast` and the project's own checks) against
+release 1.3 (its release run, runs/release_1_3.rst). Figures that rest on the
+FakeRAM views are estimates.
 
-| Figure | Release 1.3 (943 ps) | Grade, fast_3 (870 ps) |
+| Figure | Release 1.3 (943 ps) | Grade, fast_4 (870 ps) |
 |---|---|---|
-| Verdict | SIGNOFF PASS, with the release bars | SIGNOFF FAIL: hold and the locked bench's counters run at gate level; bench, coverage and mutants open |
-| Setup, func, SS / TT / FF | +21.5 / +147.2 / +203.4 ps | +17.7 / +106.7 / +160.5 ps |
-| Hold, worst, SS / TT / FF | +18.3 / +10.9 / +3.7 ps | -4.3 / +1.4 / -1.5 ps |
-| Power (workload, TT) | 41.42 mW | 44.78 mW |
+| Verdict | SIGNOFF PASS, with the release bars | SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants and gatesim, all on the locked bench's counters run |
+| Setup, func, SS / TT / FF | +21.5 / +147.2 / +203.4 ps | +2.9 / +105.1 / +160.3 ps |
+| Setup, shift, SS | +891.4 ps | +834.1 ps |
+| Hold, worst, SS / TT / FF | +18.3 / +10.9 / +3.7 ps | +5.9 / +12.4 / +2.9 ps |
+| Power (workload, TT) | 41.42 mW | 44.91 mW |
 | Macro power in the IR run, accumulator and state macros | 3.01 to 3.02 mW, 2.99 mW (release 1.0) | 3.25 to 3.27 mW, 3.23 mW (floors 3.25 and 1.09 mW) |
-| Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.55% / 1.92% |
-| placed_cells, synthesized cells | 39,767, 32,720 | 43,151, 35,355 |
-| Hold buffers | 2,314 (release 1.0) | 3,351 |
-| SLVT share | 14.2% | 11.8% |
-| Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 319.1 / 200.4 ps |
-| Register skew, SS / FF | 49.4 / 37.8 ps | 64.4 / 37.2 ps |
-| Port registers from the mean, SS | 23.9 ps (limit 47.2) | 29.1 ps (limit 43.5) |
+| Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.56% / 1.92% |
+| placed_cells, synthesized cells | 39,767, 32,720 | 44,512, 35,355 |
+| Hold buffers | 2,314 (release 1.0) | 4,712 |
+| SLVT share | 14.2% | 11.4% |
+| Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 319.1 / 200.5 ps |
+| Register skew, SS / FF | 49.4 / 37.8 ps | 64.3 / 37.1 ps |
+| Port registers from the mean, SS | 23.9 ps (limit 47.2) | 29.4 ps (limit 43.5) |
+| Clock-pin slew at TT | 39.2 ps | 44.6 ps |
 | Track share M6, M7 | 10.8%, 21.8% | 10.8%, 21.8% |
-| Wire, vias | 425,459 um, 432,460 | 427,801 um, 450,551 |
-| Time to the verdict | 4 h 25 min for releases 1.0 to 1.3 from an empty folder | synthesis to GDS 2 h 11 min with one tree built twice (fast_2 and fast_3), sign-off 20 min, on a shared machine |
+| Wire, vias | 425,459 um, 432,460 | 429,377 um, 458,351 |
+| Time to the verdict | 4 h 25 min for releases 1.0 to 1.3 from an empty folder | synthesis to GDS about 3 h with one tree built twice and the ECO stage run twice (fast_2 to fast_4), sign-off 19 min, on a shared machine |
 
 The locked bench of release 1.3 fails its counters run at 870 ps on the RTL
 of 1.3 as on the grade's: its model bounds a ring write's landing by windows
