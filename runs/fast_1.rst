@@ -194,3 +194,24 @@ Wire, vias                           427,801 um, 450,551  429,377 um, 458,351
 Not done in this run: a release run from a clean checkout. The ECO stage's
 reading of port hold still differs from sign-off's, and the 15 ps margin
 covers it here without a fix of the cause.
+
+7. fast_4: the views
+====================
+
+``make views-fast`` wrote and read back every view of fast_4 (11 checks in
+OpenROAD, 0 failed; 1,212 signal ports agree in the LEF, the netlist and the
+three Liberty models) and then failed the pin comparison with release 1.0's
+abstract::
+
+    views-fast: pins differ from release 1.0's
+    <         RECT  227.256 161.616 227.556 161.64 ;
+    >         RECT  227.26 161.616 227.56 161.64 ;
+
+The grade's die was set to 227.56 um, the width that the specification's
+limits and the plan quote, while release 1.0's die is 227.556 um, 4,134
+sites of core and two margins of 2.16 um. Every east pin of fast_4 lies 4 nm
+east of release 1.0's, and sign-off's goal on die_width_um (at most 227.6)
+does not see it. The grade's settings now give 227.556 um, which takes the
+flow back to the floorplan. No run of the grade with that die had been made
+when this record was written, so fast_4's abstract does not drop into the
+chip floorplan of the 1.06 GHz grade and its views are not a hand-off.

@@ -22,10 +22,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 870
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The die of the 1.06 GHz grade, so that the abstract drops into the same chip
-# floorplan. The channels take what the macro row leaves of the core width.
+# The die of the 1.06 GHz grade to the nanometre, 4,134 sites of core and two
+# margins, so that the abstract drops into the same chip floorplan with the
+# same pins. The channels take what the macro row leaves of the core width.
 export CORE_UTILIZATION    =
-export FAST_DIE_WIDTH      = 227.56
+export FAST_DIE_WIDTH      = 227.556
 export FAST_DIE_HEIGHT     = 163.89
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/fast/floorplan.tcl
 

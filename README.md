@@ -49,8 +49,10 @@ layout, but **not signed off and not yet released**. Its last run, fast_4,
 ended in SIGNOFF OPEN: 24 checks passed, timing at every corner and mode
 among them (setup +2.9 ps at SS, hold +2.9 ps at FF), and the only open items
 are the locked bench's counters run, which fails at 870 ps on the RTL of 1.3
-too, and the coverage, mutant and gate-level checks that need it (section
-Release 2.0 below).
+too, and the coverage, mutant and gate-level checks that need it. Its views
+failed the pin comparison with release 1.0, because its die was 4 nm too
+wide; the settings are corrected and not yet run (section Release 2.0
+below).
 
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
@@ -151,6 +153,10 @@ Figures that rest on the typical-only FakeRAM views are estimates.
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
 
+- Release 2.0: the die of run fast_4 is 227.560 um wide against release
+  1.0's 227.556 um, so its east pins lie 4 nm east of 1.0's and `make
+  views-fast` fails its pin comparison (runs/fast_1.rst, section 7). The
+  settings now give 227.556 um; no run of the grade has been made with it.
 - Release 2.0: the grade is not signed off, and no release run of 2.0 has
   been made. Its last run, fast_4, ended in SIGNOFF OPEN: every open item is
   the locked bench's counters run at 870 ps or a check that needs it. Setup
