@@ -949,8 +949,8 @@ Function                release 1.3: MALFORMED at 0x09 and STATUS bit 9
 Parameters              RMW_DEPTH 4, EGRESS_CREDITS 16 (section 2.2)
 Ports                   the port list, pin sides and pin order of release
                         1.0 (section 5.4)
-Outline                 die 227.56 x 163.89 um around a core of 223.24 x
-                        159.57 um (section 5.1)
+Outline                 die 227.556 x 163.89 um around a core of 223.236
+                        x 159.57 um (section 5.1), to the nanometre
 Macro row and channels  section 5.2
 Power grid              section 5.5
 Clocks and modes        section 4.1, with ``clk`` at 870 ps in ``func``
