@@ -212,6 +212,10 @@ limits and the plan quote, while release 1.0's die is 227.556 um, 4,134
 sites of core and two margins of 2.16 um. Every east pin of fast_4 lies 4 nm
 east of release 1.0's, and sign-off's goal on die_width_um (at most 227.6)
 does not see it. The grade's settings now give 227.556 um, which takes the
-flow back to the floorplan. No run of the grade with that die had been made
-when this record was written, so fast_4's abstract does not drop into the
-chip floorplan of the 1.06 GHz grade and its views are not a hand-off.
+flow back to the floorplan. Run fast_5 took the grade with that die through
+synthesis and the floorplan only, and an abstract written from its floorplan
+database has 1,214 pins, each equal to release 1.0's (the comparison of
+``make views-fast``, by hand on that abstract). No routed run of the grade
+with that die had been made when this record was written, so fast_4's
+abstract does not drop into the chip floorplan of the 1.06 GHz grade and its
+views are not a hand-off.

@@ -102,6 +102,8 @@ fast_3       GDS and    +17.7    0.0       -3.4 SS    0      0      35,622      
 fast_4       ECO and    +2.9     0.0       +2.9 FF    \-     0      35,622      fast_3 with hold repaired to 15 ps:
              sign-off                                                           SIGNOFF OPEN, 24 passed, only the locked
                                                                                 bench's counters run open
+fast_5       floorplan  \-       \-        \-         \-     \-     35,622      die 227.556 um: the floorplan's abstract
+                                                                                has 1,214 pins equal to release 1.0's
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

@@ -156,7 +156,9 @@ Figures that rest on the typical-only FakeRAM views are estimates.
 - Release 2.0: the die of run fast_4 is 227.560 um wide against release
   1.0's 227.556 um, so its east pins lie 4 nm east of 1.0's and `make
   views-fast` fails its pin comparison (runs/fast_1.rst, section 7). The
-  settings now give 227.556 um; no run of the grade has been made with it.
+  settings now give 227.556 um, and the floorplan of run fast_5 with them
+  gives 1,214 pins equal to release 1.0's; no routed run has been made with
+  it.
 - Release 2.0: the grade is not signed off, and no release run of 2.0 has
   been made. Its last run, fast_4, ended in SIGNOFF OPEN: every open item is
   the locked bench's counters run at 870 ps or a check that needs it. Setup
