@@ -154,11 +154,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb | $(STAMPS)/grt.judged
 # touches are routed again
 eco: $(RESULTS)/6_1_fill.odb
 
+# The stage's script; the grade names its own, which runs this one
+ECO_SCRIPT := flow/eco.tcl
+
 $(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(STAMPS)/extraction.scripts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.spef $(STAMPS)/eco.settings $(STAMPS)/eco.scripts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 	@grep -q '^eco: written' $(LOGS)/5_4_eco.log
 
 final: $(RESULTS)/6_final.odb
@@ -777,6 +780,7 @@ FAST_VARS := FLOW_WORK=$(FAST_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/confi
              SDC_DIR=constraints/fast SIGNOFF_CONFIG=signoff/agg_slice_fast.toml \
              EARLY_OUT=build/signoff/early_fast GRT_WNS_FLOOR=-43.5 \
              GRADE_SCRIPTS_floorplan=flow/fast/floorplan.tcl \
+             ECO_SCRIPT=flow/fast/eco.tcl GRADE_SCRIPTS_eco=flow/fast/eco.tcl \
              GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl) flow/fast/timing.sdc' \
              VIEWS=$(FAST)/views PICTURE=$(FAST)/picture/layout.png \
              FOUR_STATE_RTL=$(CURDIR)/rtl_fast FOUR_STATE_OUT=$(FAST)/four_state SCAN_OUT=$(FAST)/scan_flush \

@@ -58,3 +58,9 @@ export TIMING_SDC_FILE        = $(PROJECT_DIR)/flow/fast/timing.sdc
 # registers, which the stage read at +6.5 ps and sign-off at -4.3 ps, so hold
 # is repaired to 15 ps here.
 export ECO_HOLD_MARGIN        = 15
+
+# Hold repair keeps 15 ps of setup slack on the paths that it buffers
+# (flow/fast/eco.tcl): without it, the release run at commit b6a8cb3 read
+# +16.0 ps of setup at SS before the repair and -6.6 ps in the final report,
+# behind a 114 ps hold buffer that the repair's estimate had allowed.
+export ECO_HOLD_SETUP_MARGIN  = 15
