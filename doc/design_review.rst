@@ -225,4 +225,11 @@ R37   ``out_credit`` crosses the die from its east    serious   The count and ``
       the west, and ABC builds eight levels of logic            in one AO22 cell ahead of each register         checks of agg_slice_fast at SS
       behind it whatever the RTL's order, since it              (``agg_late_select``), which synthesis keeps.
       takes every input as arriving at once.
+R38   Hold repair on the routed database checks       serious   The grade's ECO stage (``flow/fast/eco.tcl``)   the release run of 2.0: the stage's
+      setup before it places a buffer, but reads the            runs release 1.0's stage with a setup margin    final report at SS (-6.6 ps without the
+      buffer's new nets from the placement estimate.            of 15 ps for its hold repair, about twice the   margin, +12.6 ps with it); sign-off's
+      At commit b6a8cb3 a 114 ps hold buffer on the             miss. Release 1.0's stage is unchanged.         setup and hold of agg_slice_fast
+      QN net of an add-cycle register, which feeds
+      both a short path and the carry chain, took
+      setup at SS from +16.0 to -6.6 ps once routed.
 ====  ==============================================  ========  ==============================================  ==========================================

@@ -538,17 +538,18 @@ at 870 ps (1.15 GHz) at SS. Its function, ports, registers, pin sides, pin
 order and die are those of release 1.3, so its abstract takes the place of
 1.3's in the same floorplan (plan, section 14). ``make views-fast`` writes its
 views into ``build/fast/views`` and compares the abstract's pins with release
-1.0's. The table gives what changes for the chip, from run fast_4.
+1.0's. The table gives what changes for the chip, from the release run of
+2.0 (runs/release_2_0.rst).
 
 ======================  =====================================  =====================================
 Item                    Release 1.3                            Release 2.0
 ======================  =====================================  =====================================
 ``clk`` period at SS    943 ps, range to 4.0 ns                870 ps, range to 4.0 ns
 Port budgets outside    377 ps ingress, 471 ps egress          348 ps ingress, 435 ps egress
-Mean clock arrival      245 ps at SS                           266 ps at SS
+Mean clock arrival      245 ps at SS                           250 ps at SS
 Liberty models          ``agg_slice_ss/tt/ff.lib`` of 1.3      those of the grade, written at 870 ps
 Workload power at TT    41.4 mW                                44.9 mW (estimate)
-Static IR drop          2.29% VDD, 1.71% VSS                   2.56% VDD, 1.92% VSS (estimate)
+Static IR drop          2.29% VDD, 1.71% VSS                   2.56% VDD, 1.89% VSS (estimate)
 SDC of both modes       ``constraints/*.sdc``                  ``constraints/fast/*.sdc``
 ======================  =====================================  =====================================
 
@@ -585,4 +586,8 @@ integration.
   with one scan flop, no AOI21, no OAI21 and no inverter.
 - The kit's LEF carries no antenna rules, so the antenna check of a fix's
   long new wires has nothing to judge.
+- Release 2.0 is not signed off: the locked bench's counters run fails at
+  870 ps, and sign-off's bench, gate-level, coverage and mutant checks of the
+  grade stay open with it. Hold at FF has +7.3 ps of margin in the grade, and
+  setup at SS +12.6 ps (release run of 2.0).
 

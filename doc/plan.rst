@@ -1168,3 +1168,19 @@ false, flow reading only                  10 ns in shift, so their setup at 870 
 
 Sign-off's exceptions, constrained and sdc checks passed on run fast_3 with
 these constraints.
+
+14.10 Repair on the routed database
+-----------------------------------
+
+The grade's ECO stage is release 1.0's (section 6), run by
+``flow/fast/eco.tcl`` with two settings of the grade's own. Hold is repaired
+to 15 ps, because the stage reads port budgets from the routing stage's
+reference register and sign-off from the register nearest the mean, which
+differed by up to 11 ps on the ingress port registers in run fast_3. Hold
+repair keeps 15 ps of setup slack on every path that it buffers: it checks
+setup before it places a buffer, but reads the buffer's new nets from the
+placement estimate, and in the release run at commit b6a8cb3 a 114 ps hold
+buffer on the QN net of an add-cycle register took setup at SS from +16.0 ps
+before the repair to -6.6 ps in the final report. With the margin, the same
+routed database came out at +12.6 ps (design review, R38).
+

@@ -17,8 +17,9 @@ markers on the tie nets. The metal13 runs give sign-off's figures, and their
 DRC column holds the markers on the changed nets in the edited database.
 The runs of the 870 ps grade (fast_0 to fast_3) give the flow's reading
 after the tree, retime_1_0 the path-class report of release 1.0's database,
-and fast_3 and fast_4 sign-off's figures. A dash marks a figure that the stage does not
-give.
+and fast_3, fast_4 and release_2_0 sign-off's figures; rel20_eco1 gives the
+final report of the release run's first ECO stage. A dash marks a figure that
+the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 Run          Stage      WNS ps   TNS ps    Hold       Ovfl.  DRC    Core um2    Outcome
@@ -104,6 +105,12 @@ fast_4       ECO and    +2.9     0.0       +2.9 FF    \-     0      35,622      
                                                                                 bench's counters run open
 fast_5       floorplan  \-       \-        \-         \-     \-     35,622      die 227.556 um: the floorplan's abstract
                                                                                 has 1,214 pins equal to release 1.0's
+rel20_eco1   ECO        -6.6     -16.0     +6.3 FF    \-     0      35,622      release run at b6a8cb3: a 114 ps hold
+                                                                                buffer on the add cycle; the grade's
+                                                                                hold repair gets a 15 ps setup margin
+release_2_0  ECO and    +12.6    0.0       +7.3 FF    \-     0      35,622      grade SIGNOFF OPEN, 24 passed, only the
+             sign-off                                                           locked bench's counters run open; views
+                                                                                pass; releases 1.0 to 1.3 PASS again
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

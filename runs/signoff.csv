@@ -62,16 +62,16 @@ agg_slice-1.3,timed_endpoints,35078
 agg_slice-1.3,wire_length_um,427464
 agg_slice_fast,bench_cycles_per_packet,2
 agg_slice_fast,bench_latency_cycles,5
-agg_slice_fast,cell_area_um2,6788.33
+agg_slice_fast,cell_area_um2,6756.97
 agg_slice_fast,core_area_um2,35621.8
-agg_slice_fast,die_area_um2,37294.8
+agg_slice_fast,die_area_um2,37294.2
 agg_slice_fast,excepted_endpoints,102
 agg_slice_fast,exceptions,16
-agg_slice_fast,hold_slack_ns,0.002896
+agg_slice_fast,hold_slack_ns,0.007296
 agg_slice_fast,max_delays_ns,0.87
 agg_slice_fast,period_ns,0.87
-agg_slice_fast,power_mw,44.9107
-agg_slice_fast,setup_slack_ns,0.002893
+agg_slice_fast,power_mw,44.8513
+agg_slice_fast,setup_slack_ns,0.012574
 agg_slice_fast,synth_cells,35355
 agg_slice_fast,timed_endpoints,35598
-agg_slice_fast,wire_length_um,429377
+agg_slice_fast,wire_length_um,429394

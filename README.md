@@ -44,15 +44,15 @@ vias change. Its own sign-off configuration ended in SIGNOFF PASS, with the
 release bars too (section Release 1.3 below).
 
 Release 2.0, a 1.15 GHz grade (870 ps at SS) with the function of release
-1.3 in the same die and pins, is implemented from its own RTL and closed in
-layout, but **not signed off and not yet released**. Its last run, fast_4,
-ended in SIGNOFF OPEN: 24 checks passed, timing at every corner and mode
-among them (setup +2.9 ps at SS, hold +2.9 ps at FF), and the only open items
-are the locked bench's counters run, which fails at 870 ps on the RTL of 1.3
-too, and the coverage, mutant and gate-level checks that need it. Its views
-failed the pin comparison with release 1.0, because its die was 4 nm too
-wide; the settings are corrected and not yet run (section Release 2.0
-below).
+1.3 in the same die and pins, is implemented from its own RTL, closed in
+layout and made in a release run from a clean checkout, but it is **not
+signed off**: sign-off ended in SIGNOFF OPEN with 24 checks passed, timing at
+every corner and mode among them (setup +12.6 ps at SS, hold +7.3 ps at FF),
+and the only open items are the locked bench's counters run, which fails at
+870 ps on the RTL of 1.3 too, and the coverage, mutant and gate-level checks
+that need it. Its views passed, with the abstract's 1,214 pins equal to
+release 1.0's. Releases 1.0 to 1.3 gave SIGNOFF PASS again in the same run
+(section Release 2.0 below, runs/release_2_0.rst).
 
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
@@ -153,16 +153,10 @@ Figures that rest on the typical-only FakeRAM views are estimates.
   nets that hold the start wires, so the spare ECO checks each routing in the
   placed database and routes around every marker (runs/release_1_2.rst).
 
-- Release 2.0: the die of run fast_4 is 227.560 um wide against release
-  1.0's 227.556 um, so its east pins lie 4 nm east of 1.0's and `make
-  views-fast` fails its pin comparison (runs/fast_1.rst, section 7). The
-  settings now give 227.556 um, and the floorplan of run fast_5 with them
-  gives 1,214 pins equal to release 1.0's; no routed run has been made with
-  it.
-- Release 2.0: the grade is not signed off, and no release run of 2.0 has
-  been made. Its last run, fast_4, ended in SIGNOFF OPEN: every open item is
-  the locked bench's counters run at 870 ps or a check that needs it. Setup
-  at SS has +2.9 ps and hold at FF +2.9 ps, so the margins are small.
+- Release 2.0: the grade is not signed off. Sign-off of the release run
+  ended in SIGNOFF OPEN, and `--release` fails it: every open item is the
+  locked bench's counters run at 870 ps or a check that needs it. Setup at
+  SS has +12.6 ps and hold at FF +7.3 ps.
 - Release 2.0: the locked bench's counters run fails at 870 ps (with the RTL
   of 1.3 too), so sign-off's bench and gate-level checks of the grade fail on
   that run and its coverage and mutant checks cannot be measured; all stand
@@ -176,8 +170,13 @@ Figures that rest on the typical-only FakeRAM views are estimates.
 - Release 2.0: the ECO stage and sign-off read the port budgets from
   different reference registers, about 11 ps apart on the ingress port
   registers at SS in run fast_3. The grade's ECO stage repairs hold to 15 ps
-  to cover it, which added 1,361 hold buffers and took 14.8 ps of setup at SS
-  in run fast_4; the cause is not fixed.
+  to cover it, which added 1,439 hold buffers in the release run; the cause
+  is not fixed.
+- Release 2.0: the hold repair on the routed database reads a new buffer's
+  nets from the placement estimate, so its own setup check let a 114 ps
+  buffer take the add cycle to -6.6 ps at SS in the release run's first ECO
+  stage. The grade's ECO stage keeps a setup margin of 15 ps for hold repair
+  (`flow/fast/eco.tcl`), which is a margin, not a fix of the estimate.
 - Release 2.0: `flow/fast/spare_cells.tcl` repeats the cluster placement of
   `eco/spare_cells.tcl`, which stays as released.
 
@@ -341,12 +340,19 @@ limits of the grade alone. It builds in `build/fast` with the `fast-*`
 targets, `make signoff-fast` and `make views-fast`. Releases 1.0 to 1.3 keep
 their RTL, constraints and flow scripts.
 
-The grade is **not signed off**, and release 2.0 has not been made: no
-release run from a clean checkout has been started. Its last run, fast_4,
-ended in SIGNOFF OPEN with 24 checks passed and every open item on the locked
-bench's counters run (below). Run fast_3 had met setup (+17.7 ps) and missed
-hold by 4.3 ps on seven ingress input paths; fast_4 repaired hold to 15 ps in
-the ECO stage and met both, with setup at +2.9 ps.
+Release 2.0 is made from commit 9bbd5ac in a release run from a clean
+checkout with an empty build folder, started at the start of a session
+(runs/release_2_0.rst): the grade's flow to GDS, `make signoff-fast
+SIGNOFF_FLAGS=--record`, `signoff run signoff/agg_slice_fast.toml --release`,
+and, because the Makefile changed, the sign-offs of releases 1.0 to 1.3
+again. The grade is **not signed off**: its sign-off ended in SIGNOFF OPEN
+with 24 checks passed and every open item on the locked bench's counters run
+(below). The run began at commit b6a8cb3; its first ECO stage left setup at
+SS at -6.6 ps behind a hold buffer, and commit 9bbd5ac, which changes the
+grade's ECO stage alone, was taken in mid-run (section 3 of the release
+record).
+
+![Routed layout of the grade, release run of 2.0](runs/release_2_0.png)
 
 What changed, by path class:
 
@@ -362,35 +368,38 @@ What changed, by path class:
   um away takes the nearest gate-tree buffer after the released gate balance
   (insertion 353.9 to 334.3 ps estimated, 319.1 ps routed in fast_4).
 - The spares of release 1.2 (40 clusters, same make-up) are placed by the
-  flow before the tree, with LVT flops (worst register 32.0 um from a
-  complete cluster).
+  flow before the tree, with LVT flops (worst register 23.9 um from a
+  complete cluster in the release run).
 - The flow's reading leaves the setup of the free test inputs out of repair,
   since sign-off holds them in func and times them at 10 ns in shift.
+- The ECO stage on the routed database repairs hold to 15 ps and keeps 15 ps
+  of setup on the paths that it buffers (`flow/fast/eco.tcl`).
 
-The table gives the grade (run fast_4, made from the scripts of commit
-a63d161, sign-off of `agg_slice_fast` and the project's own checks) against
-release 1.3 (its release run, runs/release_1_3.rst). Figures that rest on the
+The table gives the grade (its release run, made from commit 9bbd5ac:
+sign-off of `agg_slice_fast` and the project's own checks) against release
+1.3 (its release run, runs/release_1_3.rst). Figures that rest on the
 FakeRAM views are estimates.
 
-| Figure | Release 1.3 (943 ps) | Grade, fast_4 (870 ps) |
+| Figure | Release 1.3 (943 ps) | Grade, release run (870 ps) |
 |---|---|---|
-| Verdict | SIGNOFF PASS, with the release bars | SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants and gatesim, all on the locked bench's counters run |
-| Setup, func, SS / TT / FF | +21.5 / +147.2 / +203.4 ps | +2.9 / +105.1 / +160.3 ps |
-| Setup, shift, SS | +891.4 ps | +834.1 ps |
-| Hold, worst, SS / TT / FF | +18.3 / +10.9 / +3.7 ps | +5.9 / +12.4 / +2.9 ps |
-| Power (workload, TT) | 41.42 mW | 44.91 mW |
+| Verdict | SIGNOFF PASS, with the release bars | SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants and gatesim, all on the locked bench's counters run; with the release bars SIGNOFF FAIL, 25 passed, record 17 of 17, the same four checks failed |
+| Setup, func, SS / TT / FF | +21.5 / +147.2 / +203.4 ps | +12.6 / +99.3 / +151.7 ps |
+| Setup, shift, SS | +891.4 ps | +833.7 ps |
+| Hold, worst, SS / TT / FF | +18.3 / +10.9 / +3.7 ps | +24.2 / +17.1 / +7.3 ps |
+| Power (workload, TT) | 41.42 mW | 44.85 mW |
 | Macro power in the IR run, accumulator and state macros | 3.01 to 3.02 mW, 2.99 mW (release 1.0) | 3.25 to 3.27 mW, 3.23 mW (floors 3.25 and 1.09 mW) |
-| Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.56% / 1.92% |
-| placed_cells, synthesized cells | 39,767, 32,720 | 44,512, 35,355 |
-| Hold buffers | 2,314 (release 1.0) | 4,712 |
-| SLVT share | 14.2% | 11.4% |
-| Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 319.1 / 200.5 ps |
-| Register skew, SS / FF | 49.4 / 37.8 ps | 64.3 / 37.1 ps |
-| Port registers from the mean, SS | 23.9 ps (limit 47.2) | 29.4 ps (limit 43.5) |
-| Clock-pin slew at TT | 39.2 ps | 44.6 ps |
+| Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.56% / 1.89% |
+| placed_cells, synthesized cells | 39,767, 32,720 | 44,015, 35,355 |
+| Hold buffers | 2,314 (release 1.0) | 4,307 |
+| SLVT share | 14.2% | 11.5% |
+| Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 299.1 / 193.1 ps |
+| Register skew, SS / FF | 49.4 / 37.8 ps | 46.1 / 37.6 ps |
+| Port registers from the mean, SS | 23.9 ps (limit 47.2) | 20.5 ps (limit 43.5) |
+| Clock-pin slew at TT | 39.2 ps | 54.5 ps (limit 60) |
 | Track share M6, M7 | 10.8%, 21.8% | 10.8%, 21.8% |
-| Wire, vias | 425,459 um, 432,460 | 429,377 um, 458,351 |
-| Time to the verdict | 4 h 25 min for releases 1.0 to 1.3 from an empty folder | synthesis to GDS about 3 h with one tree built twice and the ECO stage run twice (fast_2 to fast_4), sign-off 19 min, on a shared machine |
+| Wire, vias | 427,464 um, 432,460 | 429,394 um, 455,097 |
+| Spare distance, worst register | 27.7 um | 23.9 um (limit 40) |
+| Time to the verdict | 4 h 25 min for releases 1.0 to 1.3 from an empty folder | 2 h 56 min from an empty folder to the sign-off verdict, with the ECO stage run twice, on a shared machine |
 
 The locked bench of release 1.3 fails its counters run at 870 ps on the RTL
 of 1.3 as on the grade's: its model bounds a ring write's landing by windows
