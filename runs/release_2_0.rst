@@ -53,7 +53,8 @@ so the times are those of a shared machine.
 2. Verdicts
 ===========
 
-The table gives each run's last line.
+The table gives each run's last line; runs/release_2_0_signoff.txt holds
+every check's summary line of each sign-off run, cut from its log.
 
 ==============================================  ============================================================
 Run                                             Verdict
