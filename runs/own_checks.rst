@@ -118,6 +118,9 @@ spare map of 1.3           release 1.2's final DEF, where no spare is       fail
                            taken
 grade constraints check    ``constraints/fast/func.sdc`` with the crossing  fails, the file differs from its
                            bound left at 943                                source (``make check-fast-constraints``)
+grade ECO stage's margin   ``flow/fast/eco.tcl`` run with                   fails (exit 1), ``eco: FAIL:
+                           ``ECO_HOLD_SETUP_MARGIN`` unset, and set to      ECO_HOLD_SETUP_MARGIN is not set to a
+                           ``abc``                                          number``, before any design is read
 =========================  ===============================================  ==========================================
 
 Each SATURATED case of release 1.3 ran alone (``+test=`` with its own name)
