@@ -427,7 +427,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3 and of the 870 ps grade, beside the grade's flow through placement with its log, floorplan and track-share checks and the early sign-off run (11 passed, 0 failed in 18 minutes in a rehearsal on commit c19bc0c from a fresh clone with an empty home folder; release 1.2 has the function of release 1.1, so its function checks are those of 1.1) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3 and of the 870 ps grade, beside the grade's flow through placement with its log, floorplan and track-share checks and the early sign-off run (11 passed, 0 failed in 15 minutes in a rehearsal on commit 9bbd5ac from a fresh clone with an empty home folder; release 1.2 has the function of release 1.1, so its function checks are those of 1.1) |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
