@@ -301,6 +301,8 @@ VIEWS_ODB    ?= $(RESULTS)/6_final.odb
 VIEWS_GDS    ?= $(RESULTS)/6_final.gds
 VIEW_MODES   := func shift
 VIEW_CORNERS := ss:WC tt:TC ff:BC
+VIEW_SDC_func  ?= $(SDC_DIR)/func.sdc
+VIEW_SDC_shift ?= $(SDC_DIR)/shift.sdc
 
 views: $(VIEWS_ODB) $(VIEWS_GDS)
 	@mkdir -p $(VIEWS)
@@ -313,7 +315,8 @@ views: $(VIEWS_ODB) $(VIEWS_GDS)
 	  if [ $${view#*:} = $$view ]; then mode=$$view; corner=; libs="$$(orfs_value WC_NLDM_LIB_FILES)"; \
 	  else mode=func; corner=$${view%:*}; libs="$$(orfs_value $${view#*:}_NLDM_LIB_FILES)"; fi; \
 	  echo "views: $$view"; \
-	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/$(SDC_DIR)/$$mode.sdc \
+	  if [ $$mode = func ]; then sdc=$(VIEW_SDC_func); else sdc=$(VIEW_SDC_shift); fi; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/$$sdc \
 	  VIEWS_LIBS="$$libs $$macro_libs" \
 	    $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/$${corner:-$$mode}.log 2>&1 \
 	    || { grep -E '^write_views|ERROR|^Error' $(VIEWS)/$${corner:-$$mode}.log; exit 1; }; \
@@ -838,6 +841,118 @@ signoff-fast: check-fast-constraints metal-src
 	done; \
 	$(MAKE) --no-print-directory views-fast || { echo "signoff-fast: views-fast failed"; failed=1; }; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Releases 1.4 and 2.1: the handshake mend, new layouts of both grades
+# ------------------------------------------------------------------------------
+
+HANDSHAKE_PATCHES := $(sort $(wildcard eco/handshake/*.patch))
+
+# The RTL and bench of 1.4 are those of 1.3 with the patches of eco/handshake
+# applied. The copy is rewritten only where its content changes.
+R14     := $(BUILD)/r14
+R14_SRC := $(R14)/src
+
+r14-src: metal-src
+	@rm -rf $(R14)/src.new
+	@mkdir -p $(R14)/src.new $(R14_SRC)
+	@cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(R14)/src.new/
+	@for patch in $(HANDSHAKE_PATCHES); do patch -s -p1 -d $(R14)/src.new < $$patch || exit 1; done
+	@rsync -rc --delete $(R14)/src.new/ $(R14_SRC)/
+	@rm -rf $(R14)/src.new
+
+# The RTL of 2.1 is the grade's with the same patches, and its bench is that
+# of 1.4
+R21     := $(BUILD)/r21
+R21_SRC := $(R21)/src
+
+r21-src: metal-src
+	@rm -rf $(R21)/src.new
+	@mkdir -p $(R21)/src.new/rtl $(R21_SRC)
+	@cp rtl_fast/*.sv $(R21)/src.new/rtl/
+	@cp -r $(METAL_SRC)/tb $(R21)/src.new/
+	@for patch in $(HANDSHAKE_PATCHES); do patch -s -p1 -d $(R21)/src.new < $$patch || exit 1; done
+	@rsync -rc --delete $(R21)/src.new/ $(R21_SRC)/
+	@rm -rf $(R21)/src.new
+
+# Both releases run the stages of the grade's flow, each with its own RTL,
+# settings, sign-off configuration and folder. Only the shift SDC differs
+# from the released ones.
+R14_FLOW    := $(R14)/flow
+R14_RESULTS := $(R14_FLOW)/results/asap7/agg_slice/base
+R14_VARS := FLOW_WORK=$(R14_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/config.mk flow/release_1_4/config.mk' \
+            RTL_FILES='$(patsubst rtl/%,$(R14_SRC)/rtl/%,$(RTL_FILES))' FLOW_SDC=constraints/func.sdc \
+            VIEW_SDC_func=constraints/func.sdc VIEW_SDC_shift=constraints/1_4/shift.sdc \
+            SIGNOFF_CONFIG=signoff/agg_slice_1_4.toml EARLY_OUT=build/signoff/early_1_4 GRT_WNS_FLOOR=-47 \
+            GRADE_SCRIPTS_floorplan=flow/fast/floorplan.tcl \
+            ECO_SCRIPT=flow/fast/eco.tcl GRADE_SCRIPTS_eco=flow/fast/eco.tcl \
+            GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl)' \
+            VIEWS=$(R14)/views PICTURE=$(R14)/picture/layout.png \
+            FOUR_STATE_RTL=$(R14_SRC)/rtl FOUR_STATE_OUT=$(R14)/four_state SCAN_OUT=$(R14)/scan_flush \
+            SPARE_ODB=$(R14_RESULTS)/6_final.odb SPARE_CHECKS=$(R14_FLOW)/checks \
+            SCAN_SPARES='spare_*'
+
+R21_FLOW    := $(R21)/flow
+R21_RESULTS := $(R21_FLOW)/results/asap7/agg_slice/base
+R21_VARS := FLOW_WORK=$(R21_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/config.mk flow/release_2_1/config.mk' \
+            RTL_FILES='$(patsubst rtl_fast/%,$(R21_SRC)/rtl/%,$(sort $(wildcard rtl_fast/*.sv)))' \
+            FLOW_SDC=constraints/fast/func.sdc \
+            VIEW_SDC_func=constraints/fast/func.sdc VIEW_SDC_shift=constraints/2_1/shift.sdc \
+            SIGNOFF_CONFIG=signoff/agg_slice_2_1.toml EARLY_OUT=build/signoff/early_2_1 GRT_WNS_FLOOR=-43.5 \
+            GRADE_SCRIPTS_floorplan=flow/fast/floorplan.tcl \
+            ECO_SCRIPT=flow/fast/eco.tcl GRADE_SCRIPTS_eco=flow/fast/eco.tcl \
+            GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl) flow/release_2_1/timing.sdc' \
+            VIEWS=$(R21)/views PICTURE=$(R21)/picture/layout.png \
+            FOUR_STATE_RTL=$(R21_SRC)/rtl FOUR_STATE_OUT=$(R21)/four_state SCAN_OUT=$(R21)/scan_flush \
+            SPARE_ODB=$(R21_RESULTS)/6_final.odb SPARE_CHECKS=$(R21_FLOW)/checks \
+            SCAN_SPARES='spare_*'
+
+.PHONY: r14-src r21-src signoff-1.4 signoff-2.1 views-1.4 views-2.1 \
+        $(addprefix r14-,$(FAST_STAGES)) $(addprefix r21-,$(FAST_STAGES))
+
+$(addprefix r14-,$(FAST_STAGES)): r14-src
+	$(MAKE) --no-print-directory $(patsubst r14-%,%,$@) $(R14_VARS)
+
+$(addprefix r21-,$(FAST_STAGES)): r21-src check-fast-constraints
+	$(MAKE) --no-print-directory $(patsubst r21-%,%,$@) $(R21_VARS)
+
+# The views of each release, read back like those of 1.0, and their ports
+# against release 1.0's abstract
+define release_views
+	$(MAKE) --no-print-directory $(1)-gds
+	$(MAKE) --no-print-directory views $(2) VIEWS_ODB=$(3)/6_final.odb VIEWS_GDS=$(3)/6_final.gds
+	@test -s $(VIEWS)/agg_slice.lef || { echo "$@: no release 1.0 abstract in $(VIEWS)"; exit 1; }
+	@pins() { awk '/^ *PIN /{ on = 1 } on { print } /^ *END /{ if (on && $$2 == name) on = 0 } /^ *PIN /{ name = $$2 }' $$1; }; \
+	if pins $(VIEWS)/agg_slice.lef | cmp -s - <(pins $(4)/agg_slice.lef); then \
+	  echo "$@: $$(pins $(4)/agg_slice.lef | grep -c '^ *PIN ') pins equal to release 1.0's"; \
+	else echo "$@: pins differ from release 1.0's"; exit 1; fi
+endef
+
+views-1.4: r14-src
+	$(call release_views,r14,$(R14_VARS),$(R14_RESULTS),$(R14)/views)
+
+views-2.1: r21-src
+	$(call release_views,r21,$(R21_VARS),$(R21_RESULTS),$(R21)/views)
+
+# From a clean checkout to each release's GDS, then every check of the
+# sign-off command and the project's own scripts on its final database
+define release_signoff
+	$(MAKE) --no-print-directory $(1)-gds
+	@failed=0; \
+	signoff run $(2) --out $(3) $(SIGNOFF_FLAGS) || failed=1; \
+	for target in check-floorplan clock-report four-state slvt-share scan-flush track-share check-top-layer spare-distance; do \
+	  $(MAKE) --no-print-directory $(1)-$$target TRACK_ODB=$(4)/6_final.odb \
+	    || { echo "$@: $$target failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory $(5) || { echo "$@: $(5) failed"; failed=1; }; \
+	test $$failed -eq 0
+endef
+
+signoff-1.4: r14-src
+	$(call release_signoff,r14,signoff/agg_slice_1_4.toml,build/signoff/agg_slice-1.4,$(R14_RESULTS),views-1.4)
+
+signoff-2.1: r21-src check-fast-constraints
+	$(call release_signoff,r21,signoff/agg_slice_2_1.toml,build/signoff/agg_slice_fast-2.1,$(R21_RESULTS),views-2.1)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
