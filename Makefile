@@ -958,20 +958,21 @@ signoff-2.1: r21-src check-fast-constraints
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks of releases 1.0, 1.1 and 1.3 and of the 870 ps
-# grade run beside the grade's flow through placement and its checks (release
-# 1.2 has the function of 1.1), the checks and the flow each on cores of their
-# own where the machine has enough. Every step runs; the summary line counts
-# them and any failure fails CI.
+# Sign-off's function checks of releases 1.0, 1.1, 1.3, 2.0, 1.4 and 2.1 run
+# beside the flows of releases 1.4 and 2.1 through placement and their checks
+# (release 1.2 has the function of 1.1), the checks and the flows each on cores
+# of their own where the machine has enough. Every step runs; the summary line
+# counts them and any failure fails CI.
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES  := $(shell nproc)
 CI_FLOW_PIN   := $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(CI_CORES)),taskset -c 0-7)
 CI_CHECKS_PIN := $(if $(CI_FLOW_PIN),taskset -c 8-$(shell expr $(CI_CORES) - 1))
-CI_LEVELS     := agg_slice:ci agg_slice_1_1:ci_1_1 agg_slice_1_3:ci_1_3 agg_slice_fast:ci_fast
+CI_LEVELS     := agg_slice:ci agg_slice_1_1:ci_1_1 agg_slice_1_3:ci_1_3 agg_slice_fast:ci_fast \
+                 agg_slice_1_4:ci_1_4 agg_slice_2_1:ci_2_1
 
 ci:
 	@mkdir -p build/signoff
-	@$(MAKE) --no-print-directory eco-src metal-src
+	@$(MAKE) --no-print-directory eco-src metal-src r14-src r21-src
 	@start=$$(date +%s); \
 	pids=; \
 	for level in $(CI_LEVELS); do \
@@ -979,8 +980,9 @@ ci:
 	    > build/signoff/$${level#*:}.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	passed=0; failed=0; \
-	for target in check-stack check-fast-constraints fast-place fast-ci-logs fast-check-floorplan \
-	              fast-track-share fast-early; do \
+	for target in check-stack check-fast-constraints r14-place r14-ci-logs r14-check-floorplan \
+	              r14-track-share r14-early r21-place r21-ci-logs r21-check-floorplan r21-track-share \
+	              r21-early; do \
 	  if $(CI_FLOW_PIN) $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \

@@ -211,9 +211,11 @@ R34   The locked bench's counters run fails at 870    minor     The bench is loc
       Neither coverage nor the mutant draws can then
       be measured.
 R35   With the test inputs free in the flow, as hold  minor     The grade's flow reading leaves the setup of    run fast_0 (the repair stalled at -74.3
-      repair needs, the scan enable tree has 494 ps             ``scan_mode`` and ``scan_en`` out of repair.    ps on an SE pin); sign-off's setup and
-      at 870 ps, and setup repair works on SE pins              Sign-off holds both at 0 in the functional      hold of agg_slice_fast in both modes
-      that no signed-off mode times at that period.             mode and times them at 10 ns in shift.
+      repair needs, the scan enable tree has 494 ps             ``scan_mode`` and ``scan_en`` out of repair.    ps on an SE pin). The scan-enable tree is
+      at 870 ps, and setup repair works on SE pins              Sign-off holds both at 0 in the functional      timed by no signed-off mode of release
+      that no signed-off mode times at that period.             mode. Release 2.0's shift mode holds them at    2.0 (R40); from release 2.1 by the setup
+                                                                1 too, so nothing times ``scan_en``; R40 gives  and hold of shift at every corner
+                                                                the fix.
 R36   The released gate balance picks a late gate's   serious   The grade's post-tree hook gives a gate whose   runs fast_2 and fast_3 (insertion 353.9
       tap by arrival alone and fed three west-edge              clock driver is over 60 um away the nearest     to 334.3 ps at SS); the clock report;
       gates from a buffer 115 um away. Their 400                gate-tree buffer of the same level, and         sign-off's clocks check of agg_slice_fast
@@ -232,4 +234,30 @@ R38   Hold repair on the routed database checks       serious   The grade's ECO 
       QN net of an add-cycle register, which feeds
       both a short path and the carry chain, took
       setup at SS from +16.0 to -6.6 ps once routed.
+====  ==============================================  ========  ==============================================  ==========================================
+
+4. Releases 1.4 and 2.1
+=======================
+
+Releases 1.4 and 2.1 mend the register handshake and time the scan-enable tree
+(plan, section 15). The table gives the fault behind each change, with the
+case that fails on the released design, the fix and the check that covers it.
+
+====  ==============================================  ========  ==============================================  ==========================================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================================
+R39   A core reset of minimum length that meets a     serious   The ring side keeps the access open for the     bench case core_reset_read_poll_straddle
+      read clears the acknowledge less than one                 ring cycle after it takes the read data (a      (fails on the RTL of 1.3 and 2.0, passes
+      ``ring_clk`` cycle after it rose. The ring                flop of request and synchronized acknowledge,   on that of 1.4 and 2.1); sign-off's
+      side takes the read data, drops the request               cleared by the ring reset), so the poll that    bench, gate-level and crossing checks of
+      and sees the synchronized acknowledge low at              straddles that edge comes back BUSY and the     agg_slice-1.4 and agg_slice_fast-2.1
+      one edge, so a poll whose high byte left the              next one IDLE with the new data (interface
+      cycle before comes back IDLE with the old                 specification, section 9.3).
+      high byte and the new low byte (0xAB00 for
+      0x0000, the old poll data being 0xAB12).
+R40   The shift mode holds ``scan_en`` at 1 and the   serious   The shift mode holds only ``scan_mode``.        sign-off's setup and hold of shift at SS,
+      functional mode at 0, so no signed-off mode               Shift, capture and the scan-enable tree to      TT and FF for agg_slice-1.4 and
+      times the change from shift to capture on the             every SE and clock-gate test pin are timed at   agg_slice_fast-2.1; the hand-off shift SDC
+      7,900 SE pins and the clock-gate test enables.            the 10 ns test clock, with the 40% port
+                                                                budget.
 ====  ==============================================  ========  ==============================================  ==========================================

@@ -146,6 +146,13 @@ Input hold      5.3 ps               FF      shift  ``in_last``
 Output hold     22.1 ps              FF      shift  ``ring_out[3]``
 ==============  ===================  ======  =====  ==================
 
+The functional mode holds ``scan_mode`` and ``scan_en`` at 0, so their
+functional budgets are not timed. In releases 1.4 and 2.1 the shift mode holds
+``scan_mode`` alone and times ``scan_en`` with its 4,000 ps budget, through the
+scan-enable tree to every SE pin and clock-gate test pin. ``scan_mode`` is
+static during test. Releases 1.0 to 2.0 hold ``scan_en`` at 1 in shift too, so
+their scan-enable tree is timed in no mode.
+
 5. Resets
 =========
 
@@ -165,7 +172,9 @@ Edge                      Event
 ========================  ====================================================
 
 The minimum low time is three cycles of the pin's own clock with that clock
-running, 2.83 ns for ``rst_n`` and 12 ns for ``ring_rst_n``. The two resets
+running. For ``rst_n`` this is 2.83 ns at 943 ps, 2.61 ns at 870 ps and up to
+12 ns at the 4.0 ns end of the core clock range (interface specification,
+section 7.5). For ``ring_rst_n`` it is 12 ns. The two resets
 may be asserted together or in any order. At power-up both are held low until
 both clocks have run for the minimum time, and then released in any order.
 With ``scan_mode`` high both resets are held inactive inside the block.

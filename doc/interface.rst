@@ -95,7 +95,7 @@ Bits     Field     Meaning
 3.3 Acceptance
 --------------
 
-``in_ready`` is high for a first beat only while all of the following hold:
+``in_ready`` is high for a first beat exactly while all of the following hold:
 
 - the core is out of reset (section 9);
 - at least two egress credits are free of reservation (section 5.2);
@@ -104,9 +104,10 @@ Bits     Field     Meaning
 Accepting a first beat reserves two egress credits. The slice reads and writes
 its memories on alternate cycles, so it accepts a second beat only on every
 other cycle. When a first beat is accepted on the wrong phase, ``in_ready`` is
-low for exactly one cycle before the second beat. Back-to-back packets on
-consecutive cycles are then accepted at one packet every two cycles without a
-gap.
+low for exactly one cycle before the second beat. While a second beat is
+awaited, ``in_ready`` is high on every cycle of the second-beat phase and low
+on the others. Back-to-back packets on consecutive cycles are then accepted at
+one packet every two cycles without a gap.
 
 3.4 Malformed packets
 ---------------------
@@ -114,8 +115,9 @@ gap.
 A first beat with ``in_last`` high is a one-beat packet. A second beat with
 ``in_last`` low starts an overlong packet, and every following beat up to and
 including the next beat with ``in_last`` high belongs to it. ``in_ready`` stays
-high for those beats. A malformed packet is dropped, its two credits are freed,
-and ERRORS and MALFORMED each count it once. It changes no slot.
+high for those beats. A malformed packet is dropped, and ERRORS and MALFORMED
+each count it once. Its two credits are freed at the edge at which it is
+counted (section 8.1). It changes no slot.
 
 4. Slot rules
 =============
@@ -250,7 +252,10 @@ two ring frames for one slice                     the second is refused with BUS
                                                   (section 7.4)
 core reset during a register access               applied before the reset, after it, or both; the reset
                                                   clears what was written before it (section 9.1)
-ring reset during a register access               the access is abandoned; it is applied once or not at all
+ring reset during a register access               the access is abandoned; it is applied once or not at all.
+                                                  If it is applied, that is by the third ``clk`` edge after
+                                                  edge 0 of section 7.5, and a release lands within 7 edges
+                                                  after that
 CONTROL bit 0 and a saturated result              the clear wins at a shared edge, and the result's second
                                                   beat sets SATURATED again (section 8.4)
 ================================================  ===============================================================
@@ -312,14 +317,18 @@ are forwarded and otherwise ignored.
 A write or read is carried out by the core side of the slice, in the ``clk``
 domain, through a four-phase request and acknowledge handshake with two-flop
 synchronizers. The access is open from the target's decision until the
-handshake has returned to idle. This takes about 6 ``ring_clk`` cycles. A read
-returns its data through a later poll.
+handshake has returned to idle, and for one more ``ring_clk`` cycle after the
+ring side takes the read data. An access is open for at most 5 ``ring_clk``
+cycles plus 7 ``clk`` cycles from the decision, 7 ``clk`` cycles more for a
+release (14 when it waits for the release of an abandoned access), and the
+15-cycle wait of section 9.1 more after a core reset. A read returns its data
+through a later poll.
 
 A write to RELEASE or to CONTROL bit 1 releases slots. The core marks both
 copies of the slot (or of every slot) stale between two packets, at a point
 with no packet in the read-modify-write pipeline's decision stage. If no such
 point comes within a packet slot, ingress holds ``in_ready`` low for first
-beats until the release is applied. Packets accepted before the write reaches
+beats until the release is applied, for at most 7 cycles. Packets accepted before the write reaches
 the core come before the release. Packets accepted after a poll has seen the
 access complete come after it. A packet accepted in between may fall on either
 side.
@@ -334,7 +343,7 @@ Code    Name      Meaning
 ======  ========  ======================================================
 1       ACCEPTED  a write or read was taken and is now open
 2       BUSY      an earlier access is still open; this frame's
-                  command was ignored
+                  command was ignored, and a poll's data is undefined
 3       IDLE      poll with no access open; data is the last read's
 ======  ========  ======================================================
 
@@ -404,6 +413,7 @@ so software can tell a parser fault from a job set-up fault. Both count a
 malformed packet in the same cycle: a one-beat packet at the edge after its
 beat is accepted, and an overlong packet at the edge after its second beat is
 accepted. Two malformed packets can therefore be counted in consecutive cycles.
+A two-beat packet is counted at edge 4 of section 10.
 
 8.2 Software rules
 ------------------
@@ -494,10 +504,17 @@ arrive while the node is in reset are dropped.
 Every register is reset in one edge, so a reset needs only to be seen by its
 synchronizer. A pin must be low across at least two rising edges of its clock,
 setup and hold met, for one clean sample. The minimum length of each reset is
-therefore three cycles of its own clock: 2.83 ns for ``rst_n`` and 12 ns for
-``ring_rst_n``. The handshake needs no longer reset, because its synchronizers
-are not reset and follow the other side within two cycles. Both resets may be
+therefore three cycles of its own clock with that clock running. For ``rst_n``
+this is 2.83 ns at 943 ps, 2.61 ns at 870 ps and up to 12 ns at the 4.0 ns end
+of the range of section 7.5. For ``ring_rst_n`` it is 12 ns. Both resets may be
 asserted together or in any order.
+
+The handshake needs no longer reset. Its synchronizers are not reset and
+follow the other side within two cycles of their clock. A core reset can clear
+the acknowledge less than one ``ring_clk`` cycle after it rose, so that the
+synchronized acknowledge is high for one cycle only. The ring side therefore
+keeps the access open for the cycle after it takes the read data, and a poll
+that straddles that edge comes back BUSY.
 
 9.4 In shift mode
 -----------------
@@ -536,6 +553,10 @@ samples an asynchronous pin. The two stages of a clock-domain synchronizer are
 adjacent in their chain. Chains are balanced within 10%. The scan flops of the
 kit have only an inverted output, so each stage inverts the shifted data.
 ``scan_out`` is undefined in functional operation.
+
+``scan_mode`` changes only while ``clk`` and ``ring_clk`` are both low, because
+both clocks meet in one cell of the clock mux and a change with either clock
+high can make a clock edge. Every register keeps its state across the change.
 
 12. Protocol models
 ===================
@@ -608,4 +629,11 @@ Release  Change
 2.0      the 1.15 GHz grade, with the function, ports and registers of
          release 1.3, closed at a ``clk`` period of 870 ps. Nothing seen at
          the ports changes.
+1.4      the 1.06 GHz grade with the register handshake of section 9.3: an
+         access stays open for one ``ring_clk`` cycle after the ring side
+         takes the read data. In releases 1.0 to 2.0 a poll that straddled
+         that edge after a core reset could come back IDLE with the high
+         byte of the previous read data. Nothing else changes.
+2.1      the 1.15 GHz grade with the handshake of release 1.4. Nothing else
+         changes.
 =======  ==================================================================

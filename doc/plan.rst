@@ -232,8 +232,13 @@ OCV is 5%.
 Mode     clk                     Ring domain clock                scan_mode, scan_en
 =======  ======================  ===============================  =====================
 func     943 ps                  ``ring_clk``, 4.0 ns, async      0, 0
-shift    10 ns (100 MHz)         ``clk``, through agg_clock_mux   1, 1
+shift    10 ns (100 MHz)         ``clk``, through agg_clock_mux   1, free
 =======  ======================  ===============================  =====================
+
+The shift mode holds ``scan_mode`` alone, so shift, capture and the
+scan-enable tree are all timed at the 10 ns test clock. Releases 1.0 to 2.0
+also hold ``scan_en`` at 1 in shift, which leaves that tree untimed in every
+mode (section 15.2).
 
 Crossings between ``clk`` and ``ring_clk`` and the paths from the reset pins to
 their synchronizers are bounded by one core period (943 ps).
@@ -257,8 +262,9 @@ since only their valid flags need one. The macros are never cleared, because a
 core reset marks every copy stale. Every register is reset in one edge, so
 each reset needs only one clean sample at its synchronizer. The interface
 specification, section 9.3, sets the minimum length at three cycles of the
-reset's own clock with that clock running, which is 2.83 ns for ``rst_n`` and
-12 ns for ``ring_rst_n``.
+reset's own clock with that clock running. For ``rst_n`` this is 2.83 ns at
+943 ps, 2.61 ns at 870 ps and up to 12 ns at the 4.0 ns end of the core clock
+range (interface specification, section 7.5). For ``ring_rst_n`` it is 12 ns.
 
 4.3 Crossings
 -------------
@@ -489,7 +495,9 @@ Placed instances at D = 4               routed count, section 2.6 (run full_3)  
 Egress credits for full rate            interface specification, section 5.3    L + 8
                                         (L: credit return latency)
 Egress credits, no results              interface specification, section 5.3    6
-Minimum ``rst_n`` low                   3 x 943 ps, clock running               2.83 ns
+Minimum ``rst_n`` low                   3 clk cycles, clock running, at 943 ps  2.83 ns
+                                        at 870 ps, and at the 4.0 ns end of     2.61 ns,
+                                        the core clock range                    12 ns
 Minimum ``ring_rst_n`` low              3 x 4.0 ns, clock running               12 ns
 Synthesized cell ceiling                1.5 x ``cells`` (96,000), three times   144,000
                                         the specification's estimate of 48,000
@@ -1161,9 +1169,13 @@ Ring ports against ``clk`` false, flow     With ``scan_mode`` free, ``clk`` reac
 reading only                              node through the clock mux; the ring ports are
                                           timed against ``ring_clk`` in func and against
                                           ``clk`` in shift
-Setup from ``scan_mode`` and ``scan_en``  Sign-off holds both at 0 in func and times them at
-false, flow reading only                  10 ns in shift, so their setup at 870 ps exists in
-(``flow/fast/timing.sdc``)                neither signed-off mode (run fast_0)
+Setup from ``scan_mode`` and ``scan_en``  Sign-off holds both at 0 in func, so their setup at
+false, flow reading only                  870 ps exists in no signed-off mode (run fast_0).
+(``flow/fast/timing.sdc``)                Release 2.0's shift mode holds both at 1, so
+                                          ``scan_en`` is timed in neither mode there. From
+                                          release 2.1 the shift mode times ``scan_en`` at 10
+                                          ns (section 15.2), and ``scan_mode`` is static
+                                          during test
 ========================================  ==================================================
 
 Sign-off's exceptions, constrained and sdc checks passed on run fast_3 with
@@ -1184,3 +1196,64 @@ buffer on the QN net of an add-cycle register took setup at SS from +16.0 ps
 before the repair to -6.6 ps in the final report. With the margin, the same
 routed database came out at +12.6 ps (design review, R38).
 
+15. Releases 1.4 and 2.1
+========================
+
+Releases 1.4 and 2.1 lay out both grades again with two changes, the register
+handshake of section 15.1 and the shift mode of section 15.2. Release 1.4 is
+the 1.06 GHz grade: the RTL of release 1.3 with the handshake change, laid out
+in the die of release 1.0 by the flow of the 870 ps grade at 943 ps, with the
+spares of release 1.2 placed by the flow before the clock tree. Release 2.1 is
+the 870 ps grade: the RTL of release 2.0 with the same change, laid out by the
+flow of release 2.0. Nothing else changes at the ports, and the abstract's
+pins are those of release 1.0.
+
+The change is a patch in ``eco/handshake`` that make applies to copies of the
+released sources, under ``build/r14/src`` and ``build/r21/src``, together with
+the bench case that shows the fault. The RTL, constraints and flow scripts of
+releases 1.0 to 2.0 stay as released and buildable. The table gives what each
+release is made from.
+
+=======  ==============================  =================================  ====================================
+Release  RTL and bench                   Constraints                        Flow and sign-off
+=======  ==============================  =================================  ====================================
+1.4      release 1.3's, with the         ``constraints/func.sdc``,          ``flow/release_1_4/config.mk``,
+         patches of ``eco/handshake``    ``constraints/1_4/shift.sdc``      ``signoff/agg_slice_1_4.toml``,
+                                                                            ``build/r14``
+2.1      ``rtl_fast/`` and release       ``constraints/fast/func.sdc``,     ``flow/release_2_1/config.mk``,
+         1.3's bench, with the same      ``constraints/2_1/shift.sdc``      ``signoff/agg_slice_2_1.toml``,
+         patches                                                            ``build/r21``
+=======  ==============================  =================================  ====================================
+
+15.1 Register handshake
+-----------------------
+
+A core reset clears the acknowledge at once. An acknowledge that rose shortly
+before the reset's fourth ``clk`` edge then lasts less than one ``ring_clk``
+cycle, and the synchronized acknowledge is high for one ring cycle only. At
+the next ring edge the ring side takes the read data, drops the request and
+sees the synchronized acknowledge low, so the access would close at the edge
+at which the poll data changes. A poll whose first body word took the old high
+byte would then read IDLE with the new low byte.
+
+The ring side registers the request and the synchronized acknowledge together
+(``access_closing``, cleared by the ring reset) and holds the access open while
+that flop is set, for the ring cycle after the read data is taken. The
+straddling poll comes back BUSY and the next one IDLE with data that the
+register held. Without a reset the acknowledge outlasts that cycle, so the
+flop changes nothing there, and an access closes within 5 ``ring_clk`` cycles
+plus 7 ``clk`` cycles of the decision as before (interface specification,
+section 7.3).
+
+15.2 Shift and capture
+----------------------
+
+The shift mode holds ``scan_mode`` at 1 and leaves ``scan_en`` free with the
+40% budget of every port at 10 ns, so one mode times shift, capture and the
+scan-enable tree to every SE pin and clock-gate test pin, at every corner.
+``scan_mode`` is static during test (interface specification, section 11) and
+is timed in no mode. The functional mode still holds both at 0, and the flow
+reads them free, as in release 1.0, so that hold repair sees the scan-enable
+tree. The hand-off Liberty models are written from the functional mode, so
+they carry no arc from ``scan_en``; its budgets are those of the integration
+notes, section 4, and the shift SDC.

@@ -1,3 +1,7 @@
+# ==============================================================================
+# handshake_rtl.patch    release 1.4 RTL: access open one ring cycle longer
+# ==============================================================================
+
 --- a/rtl/agg_ring.sv
 +++ b/rtl/agg_ring.sv
 @@ -88,6 +88,7 @@
