@@ -900,7 +900,7 @@ R21_VARS := FLOW_WORK=$(R21_FLOW) FLOW_CONFIGS='flow/config.mk flow/fast/config.
             VIEW_SDC_func=constraints/fast/func.sdc VIEW_SDC_shift=constraints/2_1/shift.sdc \
             SIGNOFF_CONFIG=signoff/agg_slice_2_1.toml EARLY_OUT=build/signoff/early_2_1 GRT_WNS_FLOOR=-43.5 \
             GRADE_SCRIPTS_floorplan=flow/fast/floorplan.tcl \
-            ECO_SCRIPT=flow/fast/eco.tcl GRADE_SCRIPTS_eco=flow/fast/eco.tcl \
+            ECO_SCRIPT=flow/release_2_1/eco.tcl GRADE_SCRIPTS_eco='flow/fast/eco.tcl flow/release_2_1/eco.tcl' \
             GRADE_SCRIPTS_clock_tree='$(wildcard flow/fast/*cts*.tcl flow/fast/spare*.tcl) flow/release_2_1/timing.sdc' \
             VIEWS=$(R21)/views PICTURE=$(R21)/picture/layout.png \
             FOUR_STATE_RTL=$(R21_SRC)/rtl FOUR_STATE_OUT=$(R21)/four_state SCAN_OUT=$(R21)/scan_flush \

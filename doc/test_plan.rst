@@ -330,3 +330,32 @@ are new against release 1.3 (runs/mutant_draws.rst, section 6): the credit
 select of bit 7 of the count, which no reachable count sets, and two carry
 terms of single adder lanes, which the random run caught at 943 ps and no run
 catches at 870 ps.
+
+6. Releases 1.4 and 2.1
+=======================
+
+Releases 1.4 and 2.1 run the bench of release 1.3 with one more case,
+``core_reset_read_poll_straddle``, in the run of ``+seed=6``
+(``eco/handshake/handshake_tb.patch``). The case checks that a poll never
+returns a value that the register did not hold when a core reset cuts the
+handshake of a read short (interface specification, sections 7.4 and 9.3).
+
+Each try writes the register and the last read's data, reads the register
+with six polls behind the read, and drops ``rst_n`` for three ``clk`` cycles at
+a chosen offset from the read's decision. The offsets run from two ``clk``
+cycles before the decision to twelve after it, which covers every reset that
+cuts the acknowledge to less than two ring cycles at 943 ps, 870 ps and 4.0 ns.
+The polls follow the read after zero, one or two idle words, so that over the
+three phases a poll's first body word meets every ring edge from two to 19
+cycles after the decision. Each offset is tried with old data 0xAB12 and a
+register of 0x0000, and the other way round. Every IDLE poll must return the
+register's value before the reset or zero. At least one try must close the
+handshake earlier than a read without a reset does, which shows that the
+sweep reaches the cut.
+
+On the RTL of releases 1.3 and 2.0 the case fails at 943 ps (``read of 45
+returned ab00, expected one of 0000``, at reset offsets 1 to 5), at 870 ps
+and at 4.0 ns. With the handshake patch it passes at all three periods. At
+870 ps the counters run fails as in release 2.0 (section 5), so coverage and
+the mutant draws of release 2.1 are measured with that run at 943 ps
+(``signoff/agg_slice_2_1_function.toml``).

@@ -121,6 +121,10 @@ grade constraints check    ``constraints/fast/func.sdc`` with the crossing  fail
 grade ECO stage's margin   ``flow/fast/eco.tcl`` run with                   fails (exit 1), ``eco: FAIL:
                            ``ECO_HOLD_SETUP_MARGIN`` unset, and set to      ECO_HOLD_SETUP_MARGIN is not set to a
                            ``abc``                                          number``, before any design is read
+straddling poll case       ``core_reset_read_poll_straddle`` on the 1.3     fails, ``read of 45 returned ab00,
+                           RTL at 943 ps and on ``rtl_fast/`` at 870 ps     expected one of 0000``, torn at reset
+                           and 4.0 ns, without the handshake patch          offsets 1 to 5 at 943 ps; it passes on the
+                                                                            patched copies
 =========================  ===============================================  ==========================================
 
 Each SATURATED case of release 1.3 ran alone (``+test=`` with its own name)
