@@ -569,13 +569,49 @@ clock, the resets, the credits and the scan ports are unchanged. The grade
 carries 40 spare clusters placed by its own flow, with LVT flops, and its
 spare map is ``spare_map.rpt`` in the reports of ``build/fast/flow``.
 
-15. Open items
+15. Releases 1.4 and 2.1
+========================
+
+Releases 1.4 and 2.1 mend the register handshake (interface specification,
+section 9.3) and time ``scan_en`` in shift (section 4). Each is laid out
+again from RTL in the die of release 1.0 with the same pins, so the views of
+1.4 take the place of those of 1.3 and the views of 2.1 those of 2.0.
+``make views-1.4`` and ``make views-2.1`` write them into ``build/r14/views``
+and ``build/r21/views`` and compare the abstract's pins with release 1.0's.
+The table gives what changes for the chip, from the release run of 1.4 and
+2.1 (runs/release_1_4.rst).
+
+======================  =====================================  =====================================
+Item                    Release 1.4                            Release 2.1
+======================  =====================================  =====================================
+Replaces                release 1.3                            release 2.0
+Mean clock arrival      246 ps at SS                           @R21_ARRIVAL@
+Workload power at TT    41.5 mW (estimate)                     @R21_POWER_INT@
+Static IR drop          2.33% VDD, 1.69% VSS (estimate)        @R21_IR_INT@
+Shift SDC               ``constraints/1_4/shift.sdc``,         ``constraints/2_1/shift.sdc``,
+                        ``scan_en`` timed                      ``scan_en`` timed
+Functional SDC          ``constraints/func.sdc``               ``constraints/fast/func.sdc``
+======================  =====================================  =====================================
+
+The hand-off shift SDC holds ``scan_mode`` at 1 and times ``scan_en`` with its
+4,000 ps budget, so the chip's scan-enable path is checked against the block
+in the same way as the scan inputs. Both releases carry 40 spare clusters
+placed by the flow, with LVT flops; the spare map is ``spare_map.rpt`` in the
+reports of each flow folder.
+
+16. Open items
 ==============
 
-The block signs off (run full_3). The following items stay open for chip
-integration.
+Release 1.4 signs off (release run of 1.4), as release 1.0 did (run
+full_3). The following items stay open for chip integration.
 
-- Hold at FF has +3.1 ps of margin in the block (run full_3). Flat timing at
+- Releases 1.0 to 1.3 and 2.0 keep two faults that releases 1.4 and 2.1
+  mend. A poll that meets a core reset can return the old high byte of the
+  read data with the new low byte, so software that reads a register across
+  a core reset takes the data of two IDLE polls that agree. No signed-off mode of theirs times ``scan_en``,
+  so the chip's test flow must give the scan-enable tree its own margin.
+- Hold at FF has +9.4 ps of margin in release 1.4 and +3.1 ps in release 1.0
+  (run full_3). Flat timing at
   a top has read hold 4 to 6 ps worse inside a block than alone, so the chip
   must check hold across the ports flat or with the block's views.
 - The clock report reads SS and FF only, so the insertion delay and skew at
