@@ -59,7 +59,9 @@ at -74.3 ps on an SE pin for over 3,800 iterations::
     3835* | ... | -74.305 | -31037.0 | -7050.9 | 1806 | u_ring.poll_data\[2\]$_SDFFE_PP0P_/SE
 
 Sign-off holds both test inputs at 0 in the functional mode and times them at
-10 ns in shift, so their setup at 870 ps exists in neither mode. The grade's
+10 ns in shift, so their setup at 870 ps exists in neither mode. (The second
+half is wrong: release 2.0's shift mode holds ``scan_en`` at 1, so no mode
+times it. Release 2.1 times it in shift, runs/release_1_4.rst, section 4.) The grade's
 flow reading (``flow/fast/timing.sdc``) therefore leaves it out of repair, and
 the run was stopped. With that change the tree and its repair ended at -18.8
 ps at SS, worst on ``out_credit`` to ``credits_free[7]``, and hold at +21.0

@@ -18,7 +18,9 @@ DRC column holds the markers on the changed nets in the edited database.
 The runs of the 870 ps grade (fast_0 to fast_3) give the flow's reading
 after the tree, retime_1_0 the path-class report of release 1.0's database,
 and fast_3, fast_4 and release_2_0 sign-off's figures; rel20_eco1 gives the
-final report of the release run's first ECO stage. A dash marks a figure that
+final report of the release run's first ECO stage. release_1_4 and
+release_2_1 give sign-off's figures, and rel21_1 the final report of 2.1's
+first layout. A dash marks a figure that
 the stage does not give.
 
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
@@ -111,6 +113,16 @@ rel20_eco1   ECO        -6.6     -16.0     +6.3 FF    \-     0      35,622      
 release_2_0  ECO and    +12.6    0.0       +7.3 FF    \-     0      35,622      grade SIGNOFF OPEN, 24 passed, only the
              sign-off                                                           locked bench's counters run open; views
                                                                                 pass; releases 1.0 to 1.3 PASS again
+release_1_4  ECO and    +13.1    0.0       +9.4 FF    \-     0      35,622      1.06 GHz grade laid out again with the
+             sign-off                                                           handshake mend and scan_en timed in
+                                                                                shift: SIGNOFF PASS, 28 passed; release
+                                                                                bars 29 passed, record 17 of 17
+rel21_1      ECO and    +15.3    0.0       +11.2 FF   \-     0      35,622      870 ps grade, first layout: electrical
+             sign-off                                                           failed, 2 pins over the slew limit at
+                                                                                SS, 57 at FF; the ECO stage splits slow
+                                                                                loads
+release_2_1  ECO and    +14.5    0.0       +5.4 FF    \-     0      35,622      SIGNOFF OPEN, 24 passed, only the locked
+             sign-off                                                           bench's counters run open
 ===========  =========  =======  ========  =========  =====  =====  ==========  =======================================
 
 Hold counts before the clock tree are with ideal clocks. Each run has a

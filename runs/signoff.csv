@@ -60,6 +60,21 @@ agg_slice-1.3,setup_slack_ns,0.021527
 agg_slice-1.3,synth_cells,32720
 agg_slice-1.3,timed_endpoints,35078
 agg_slice-1.3,wire_length_um,427464
+agg_slice-1.4,bench_cycles_per_packet,2
+agg_slice-1.4,bench_latency_cycles,5
+agg_slice-1.4,cell_area_um2,6460.25
+agg_slice-1.4,core_area_um2,35621.8
+agg_slice-1.4,die_area_um2,37294.2
+agg_slice-1.4,excepted_endpoints,102
+agg_slice-1.4,exceptions,15
+agg_slice-1.4,hold_slack_ns,0.009404
+agg_slice-1.4,max_delays_ns,0.943
+agg_slice-1.4,period_ns,0.943
+agg_slice-1.4,power_mw,41.4724
+agg_slice-1.4,setup_slack_ns,0.013105
+agg_slice-1.4,synth_cells,33057
+agg_slice-1.4,timed_endpoints,43020
+agg_slice-1.4,wire_length_um,425716
 agg_slice_fast,bench_cycles_per_packet,2
 agg_slice_fast,bench_latency_cycles,5
 agg_slice_fast,cell_area_um2,6756.97
@@ -75,3 +90,18 @@ agg_slice_fast,setup_slack_ns,0.012574
 agg_slice_fast,synth_cells,35355
 agg_slice_fast,timed_endpoints,35598
 agg_slice_fast,wire_length_um,429394
+agg_slice_fast-2.1,bench_cycles_per_packet,2
+agg_slice_fast-2.1,bench_latency_cycles,5
+agg_slice_fast-2.1,cell_area_um2,6838.87
+agg_slice_fast-2.1,core_area_um2,35621.8
+agg_slice_fast-2.1,die_area_um2,37294.2
+agg_slice_fast-2.1,excepted_endpoints,102
+agg_slice_fast-2.1,exceptions,15
+agg_slice_fast-2.1,hold_slack_ns,0.005378
+agg_slice_fast-2.1,max_delays_ns,0.87
+agg_slice_fast-2.1,period_ns,0.87
+agg_slice_fast-2.1,power_mw,44.9413
+agg_slice_fast-2.1,setup_slack_ns,0.014483
+agg_slice_fast-2.1,synth_cells,35685
+agg_slice_fast-2.1,timed_endpoints,43670
+agg_slice_fast-2.1,wire_length_um,435011
