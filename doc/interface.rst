@@ -317,21 +317,22 @@ are forwarded and otherwise ignored.
 A write or read is carried out by the core side of the slice, in the ``clk``
 domain, through a four-phase request and acknowledge handshake with two-flop
 synchronizers. The access is open from the target's decision until the
-handshake has returned to idle, and for one more ``ring_clk`` cycle after the
-ring side takes the read data. An access is open for at most 5 ``ring_clk``
-cycles plus 7 ``clk`` cycles from the decision, 7 ``clk`` cycles more for a
-release (14 when it waits for the release of an abandoned access), and the
-15-cycle wait of section 9.1 more after a core reset. A read returns its data
-through a later poll.
+handshake has returned to idle, and at least for the ``ring_clk`` cycle after
+the ring side sees the acknowledge and drops the request, at whose start a
+read's data is taken. An access is open for at most 5 ``ring_clk`` cycles plus
+7 ``clk`` cycles from the decision, 7 ``clk`` cycles more for a release (14
+when it waits for the release of an abandoned access), and the 15-cycle wait
+of section 9.1 more after a core reset. A read returns its data through a
+later poll.
 
 A write to RELEASE or to CONTROL bit 1 releases slots. The core marks both
 copies of the slot (or of every slot) stale between two packets, at a point
 with no packet in the read-modify-write pipeline's decision stage. If no such
 point comes within a packet slot, ingress holds ``in_ready`` low for first
-beats until the release is applied, for at most 7 cycles. Packets accepted before the write reaches
-the core come before the release. Packets accepted after a poll has seen the
-access complete come after it. A packet accepted in between may fall on either
-side.
+beats until the release is applied, for at most 7 cycles. Packets accepted
+before the write reaches the core come before the release. Packets accepted
+after a poll has seen the access complete come after it. A packet accepted in
+between may fall on either side.
 
 7.4 Status and retry
 --------------------
