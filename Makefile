@@ -958,17 +958,16 @@ signoff-2.1: r21-src check-fast-constraints
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks of releases 1.0, 1.1, 1.3, 2.0, 1.4 and 2.1 run
-# beside the flows of releases 1.4 and 2.1 through placement and their checks
-# (release 1.2 has the function of 1.1), the checks and the flows each on cores
-# of their own where the machine has enough. Every step runs; the summary line
-# counts them and any failure fails CI.
+# Sign-off's function checks of releases 1.0, 2.0, 1.4 and 2.1 run beside the
+# flows of releases 1.4 and 2.1 through placement and their checks, the checks
+# and the flows each on cores of their own where the machine has enough. The
+# ECO releases 1.1 to 1.3 build and sign off with their own targets, outside
+# CI. Every step runs; the summary line counts them and any failure fails CI.
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES  := $(shell nproc)
 CI_FLOW_PIN   := $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(CI_CORES)),taskset -c 0-7)
 CI_CHECKS_PIN := $(if $(CI_FLOW_PIN),taskset -c 8-$(shell expr $(CI_CORES) - 1))
-CI_LEVELS     := agg_slice:ci agg_slice_1_1:ci_1_1 agg_slice_1_3:ci_1_3 agg_slice_fast:ci_fast \
-                 agg_slice_1_4:ci_1_4 agg_slice_2_1:ci_2_1
+CI_LEVELS     := agg_slice:ci agg_slice_fast:ci_fast agg_slice_1_4:ci_1_4 agg_slice_2_1:ci_2_1
 
 ci:
 	@mkdir -p build/signoff
