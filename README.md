@@ -7,52 +7,44 @@ shadow copies, multicasts each finished sum once and answers a late
 retransmission by unicast. It is closed as one flat block on ASAP7 with the
 metal stack cut to M1 to M7, at 943 ps (1.06 GHz) at the SS corner, with nine
 FakeRAM macros, in SystemVerilog and OpenROAD-flow-scripts with the project's
-own Tcl hooks.
+own Tcl hooks. A second grade of the same function closes at 870 ps (1.15 GHz)
+in the same die and pins.
 
-![Routed layout, run full_3](runs/full_3.png)
+![Routed layout, release run of 1.4](runs/release_1_4.png)
 
-The picture is the routed block of run full_3: the eight accumulator macros
+The picture is the routed block of release 1.4: the eight accumulator macros
 stand along the south edge in four facing pairs, with the read-modify-write
 logic in the 22 um channels between them, and the bitmap macro stands in the
 north-west.
 
 ## Status
 
-The block is **signed off**: the closing run full_3 went from an empty build
-folder to a routed GDS, and its whole sign-off run in both modes at SS, TT and
-FF ended in SIGNOFF PASS (28 checks passed, none open; runs/signoff.csv holds
-its figures). The project's own checks passed on the same final database.
-Setup meets at SS with +21.5 ps, hold with +3.1 ps at FF, and no pin is over
-a slew, load or clock slew limit. Release 1.0 is made from commit 835a6ca
-(runs/release_1_0.rst).
+Release 1.4 is the current release of the 1.06 GHz grade and is **signed
+off**. It is the function of release 1.3 with the register handshake mended (a
+poll after a core reset could return a torn value) and with the scan-enable
+tree timed in the shift mode, laid out again from RTL in the die of release
+1.0. In its release run from a clean checkout, `make signoff-1.4` ended in
+SIGNOFF PASS with 28 checks passed, and `signoff run
+signoff/agg_slice_1_4.toml --release` in SIGNOFF PASS with the release bars
+(29 passed, record 17 of 17). The project's own checks passed on the same
+final database. Release 1.4 is made from commit ed31fcb, and release 2.1 from
+commit 5b2f28a (runs/release_1_4.rst).
 
-Release 1.1 adds the register MALFORMED (address 0x09), which counts
-malformed packets alone. It is made by a scripted functional ECO on release
-1.0's final database, and its own sign-off configuration ended in SIGNOFF
-PASS, with the release bars too (section Release 1.1 below).
+Release 2.1 is the current release of the 870 ps grade, with the same two
+changes, and is **not signed off**: its release run's sign-off ended in
+SIGNOFF OPEN with 24 checks passed, timing at every corner and mode among them
+(setup +14.5 ps at SS, hold +5.4 ps at FF), and the only open items are, as in
+release 2.0, the locked bench's counters run, which fails at 870 ps, and the
+coverage, mutant and gate-level checks that need it.
 
-Release 1.2 is release 1.1 with 600 spare cells in 40 clusters, so that a
-later fix can be made in the metal masks alone. It is made by a scripted
-spare-cell ECO on release 1.1's final database that moves no start cell and
-routes no start net again, and its own sign-off configuration ended in
-SIGNOFF PASS, with the release bars too (section Release 1.2 below).
-
-Release 1.3 adds SATURATED, bit 9 of STATUS, which a result with a
-saturated lane sets. It is made by a metal-only fix on release 1.2's spares:
-every cell, its place and the fill stay as in release 1.2, and only wires and
-vias change. Its own sign-off configuration ended in SIGNOFF PASS, with the
-release bars too (section Release 1.3 below).
-
-Release 2.0, a 1.15 GHz grade (870 ps at SS) with the function of release
-1.3 in the same die and pins, is implemented from its own RTL, closed in
-layout and made in a release run from a clean checkout, but it is **not
-signed off**: sign-off ended in SIGNOFF OPEN with 24 checks passed, timing at
-every corner and mode among them (setup +12.6 ps at SS, hold +7.3 ps at FF),
-and the only open items are the locked bench's counters run, which fails at
-870 ps on the RTL of 1.3 too, and the coverage, mutant and gate-level checks
-that need it. Its views passed, with the abstract's 1,214 pins equal to
-release 1.0's. Releases 1.0 to 1.3 gave SIGNOFF PASS again in the same run
-(section Release 2.0 below, runs/release_2_0.rst).
+Releases 1.0 to 1.3 and 2.0 stay buildable from this checkout. Releases 1.0
+to 1.3 gave their verdicts again in the same release run, each SIGNOFF PASS
+with its record (29, 30, 30 and 30 passed; records 17, 18, 17 and 17 of as
+many), with their own checks and views. Release 2.0 was not built again in
+this session: its sources, constraints and flow scripts are unchanged, and its
+last release run is that of commit 9bbd5ac. Both faults stand in releases 1.0
+to 2.0: a poll that meets a core reset can return the old high byte with the
+new low byte, and no signed-off mode times `scan_en` (Open items).
 
 The outline at RTL freeze is a die of 227.56 x 163.89 um (37,294 um2) around a
 core of 223.24 x 159.57 um (35,622 um2), 1.40:1, from a starting utilization
@@ -60,40 +52,78 @@ of 46%. The RTL is frozen (RMW_DEPTH 4).
 
 ## Targets against results
 
-The table gives each target of the specification against the figure of the
-closing run full_3, made from the scripts of commit 835a6ca (runs/full_3.rst).
-Figures that rest on the typical-only FakeRAM views are estimates.
+The table gives each target of the specification against the figures of
+release 1.4 in its release run (sign-off of `agg_slice-1.4` and the
+project's own checks on its final database, runs/release_1_4.rst). Figures
+that rest on the typical-only FakeRAM views are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 2.0 cycles per packet | 2.000 | full_3 (bench workload) |
-| Latency, second beat in to first beat out | 10 cycles | 5 | full_3 (bench workload) |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12, and 24 of 24 on the netlists; 100% and 100%; 30 of 30 and 18 of 20 | full_3 |
-| Placed instances (placed_cells) | about 48,000 in the specification (an estimate), corrected in the plan to the routed count at RMW_DEPTH 4, the largest accepted depth | 39,038 (plan, section 2.6) | full_3 |
-| Setup after placement | within 5% (-47 ps) | -16.1 ps | full_3 |
-| Setup, every mode and corner | 0 | +21.5 ps at SS, +145.1 TT, +200.9 FF in func; +891.4 ps at SS in shift | full_3 |
-| Hold, every mode and corner | 0 | +3.1 ps at FF in shift, +3.4 in func; +12.3 TT, +18.0 SS | full_3 |
-| Slew, capacitance, fanout | Liberty's limits | none over (13 of 13 items) | full_3 |
-| Clock slew at register clock pins | sign-off's 60 ps at TT | 39.2 ps worst at TT (full_1: 65.6 ps on u_result.out_last) | full_3 |
-| Clock insertion delay, macro pins included | 350 ps | 291.9 ps at SS, 186.3 ps at FF | full_3 (routed) |
-| Register skew, without the macro lead | none set | 50.1 ps at SS, 38.0 ps at FF (full_1: 84.4 and 67.4) | full_3 (routed) |
-| Macro clock lead for the macro hold, at FF | about 50 ps | 60.9 ps | full_3 (routed) |
-| Static IR drop | 3% per rail | 2.30% VDD, 1.73% VSS | full_3 (sign-off) |
-| Macro power in the IR run | 3 mW each accumulator macro, 1 mW state macro | 3.01 to 3.02 mW each, 2.99 mW | full_3 (sign-off) |
-| SLVT share | 35% | 14.5% | full_3 |
-| Starting utilization | 46% | 45.9% | full_1 (same floorplan) |
-| Outline | about 1.4:1 | 1.40:1, core 223.24 x 159.57 um, die 37,294 um2 (goal 37,300) | full_3 |
-| Grid share of M6 and M7 tracks | 15% and 25% | 10.8% and 21.8% | full_3 (final database) |
-| Scan chains balanced | 8, within 10% | 8 chains of 982 to 983, flush passed | full_3 (final database) |
-| Hold buffers | none set | 2,314, 426 of them last before a scan input (full_1: 6,420 and 3,790) | full_3 |
-| No shape above M7 | none | none in the GDS (601 shapes on M7) | full_3 |
-| Routing, DRC, LVS | none | 0, 0 judged markers, clean | full_3 |
+| Target | Limit | Measured |
+|---|---|---|
+| Throughput | 2.0 cycles per packet | 2.000 (bench workload) |
+| Latency, second beat in to first beat out | 10 cycles | 5 |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12, and 24 of 24 on the netlists; 401 of 401 lines and 118 of 118 branches; 30 of 30 and 18 of 20 |
+| Placed instances (placed_cells) | about 48,000 in the specification (an estimate), corrected in the plan to the routed count at RMW_DEPTH 4, the largest accepted depth | 41,027 with 600 spare cells (plan, section 2.6) |
+| Setup before routing | within 5% (-47 ps) | +4.7 ps at global route; -62.1 ps at placement before the tree's repair (`out_credit` to the credit count) |
+| Setup, every mode and corner | 0 | +13.1 ps at SS, +135.0 TT, +188.8 FF in func; +896.4 ps at SS in shift |
+| Hold, every mode and corner | 0 | +9.4 ps at FF in shift, +10.1 in func; +13.4 TT, +11.0 SS |
+| `scan_en` in shift, at the 10 ns test clock | 0 | setup +5,486 ps at SS; hold +71.2 ps at FF and +108.2 ps at SS at the SE pins, +169.4 ps at FF at the clock-gate test pins (the project's reading of sign-off's parasitics and SDC) |
+| Slew, capacitance, fanout | Liberty's limits | none over (13 of 13 items) |
+| Clock slew at register clock pins | sign-off's 60 ps at TT | 41.5 ps worst at TT |
+| Port registers from the mean clock arrival | sign-off's 47.2 ps (5%) | 23.1 ps at SS in func, 38.7 ps in shift (limit 500 ps) |
+| Clock insertion delay, macro pins included | 350 ps | 292.7 ps at SS, 188.5 ps at FF (routed) |
+| Register skew, without the macro lead | none set | 46.2 ps at SS, 37.0 ps at FF |
+| Macro clock lead for the macro hold, at FF | about 50 ps | 57.7 ps |
+| Static IR drop | 3% per rail | 2.33% VDD, 1.69% VSS |
+| Macro power in the IR run | 3 mW each accumulator macro, 1 mW state macro | 3.01 mW each, 2.99 mW |
+| SLVT share | 35% | 13.2% |
+| Starting utilization | 46% | 45.9% |
+| Outline | about 1.4:1 | 1.40:1, core 223.24 x 159.57 um, die 37,294 um2 (goal 37,300) |
+| Grid share of M6 and M7 tracks | 15% and 25% | 10.8% and 21.8% |
+| Scan chains balanced | 8, within 10% | 8 chains of 985, flush passed |
+| Spare cells | every register within 40 um of a complete cluster | 28.7 um worst |
+| Hold buffers | none set | 1,858 (1,852 after the tree, 6 on the routed database) |
+| No shape above M7 | none | none in the GDS (623 shapes on M7) |
+| Routing, DRC, LVS | none | 0, 0 judged markers, clean |
 
 ## Open items
 
-`signoff/pending` holds the open items of the 870 ps grade alone; releases
-1.0 to 1.3 have none. These weaknesses remain:
+`signoff/pending` holds the open items of the 870 ps grade (releases 2.0 and
+2.1) alone; releases 1.0 to 1.4 have none. These weaknesses remain:
 
+- Releases 1.0 to 1.3 and 2.0: a core reset of minimum length that meets a
+  ring read can cut the acknowledge to one ring cycle, and the poll that
+  straddles the load of the read data then comes back IDLE with the old high
+  byte and the new low byte (0xAB00 for a register of 0x0000). The bench case
+  `core_reset_read_poll_straddle` shows it on their RTL. Releases 1.4 and 2.1
+  mend it (design review, R39). The released benches are locked and keep
+  passing on those releases, since no case of theirs straddles that edge.
+- Releases 1.0 to 1.3 and 2.0: the shift mode holds `scan_en` at 1 and the
+  functional mode at 0, so no signed-off mode times the scan-enable tree, and
+  the reason given in release 2.0's flow reading (`flow/fast/timing.sdc`),
+  that shift times it, is wrong as released. Releases 1.4 and 2.1 time it in
+  shift at every corner (design review, R40).
+- Releases 1.4 and 2.1: the Liberty models are written from the functional
+  mode, so they carry no arc from `scan_en`. Its budgets are those of the
+  integration notes, section 4, and of the shift SDC.
+- Releases 1.4 and 2.1: sign-off's default mutant draw puts no mutant on the
+  new flop `access_closing`. Its stuck-at-0 fault is the released RTL, on
+  which `core_reset_read_poll_straddle` fails; no other fault of it was run.
+- Releases 1.4 and 2.1: sign-off names the run of `+seed=6` by its first 100
+  characters, which cut off the seed (`...,core_reset_read_poll_straddle,seed=`).
+- Release 2.1: the worst register clock pin has 59.5 ps of slew at TT
+  against sign-off's 60 ps, and hold at FF +5.4 ps. The tree was built by
+  release 2.0's settings, which gave 54.5 ps there.
+- Release 2.1: the ECO stage's split of slow loads mends what the released
+  slew repair leaves (it found 7 of the 61 misses of its own reading). The
+  cause in the repair was not found, and the split buffer is a BUFx12f placed
+  by rule, a fifth of the way from the loads to the driver.
+- The ECO scripts and patches of releases 1.1 to 1.3 are not used by release
+  1.4, which is laid out from RTL, and are outside its build and outside CI.
+  They stay in the tree with their make targets, because releases 1.1 to 1.3
+  still build and sign off from this checkout; they ran last in the release
+  run of 1.4 (commit 5b2f28a).
+- `make r14-src` and `make r21-src` repeat the copy-and-patch recipe of the
+  released `make metal-src`, which stays as released.
 - Two control mutants of the ring handshake survive (90, the request term of
   a stalled release, and 98, the capture enable of the access registers), 18
   of 20 against a bar of 14. The bench case `release_stall` runs the core at
@@ -107,8 +137,9 @@ Figures that rest on the typical-only FakeRAM views are estimates.
   TT come from sign-off's mean arrival alone.
 - The macro timing, the macro power and the IR drop are estimates, because the
   FakeRAM views are typical only.
-- The hold margin is small: +3.1 ps at FF after the repair on the routed
-  database, which brings hold to the stage's 5 ps margin in its own reading.
+- Release 1.0: the hold margin is small, +3.1 ps at FF after the repair on
+  the routed database, which brings hold to the stage's 5 ps margin in its
+  own reading. Release 1.4 has +9.4 ps.
 - Release 1.1: sign-off's default mutant draw puts no mutant on the new
   counter or its read path. The review draws (`--seed 1`, `2`, `3`) drew one,
   which the workload run caught. The seven survivors that they left in logic
@@ -371,7 +402,8 @@ What changed, by path class:
   flow before the tree, with LVT flops (worst register 23.9 um from a
   complete cluster in the release run).
 - The flow's reading leaves the setup of the free test inputs out of repair,
-  since sign-off holds them in func and times them at 10 ns in shift.
+  since sign-off holds them in func. Release 2.0's shift mode holds
+  `scan_en` at 1 as well, so no signed-off mode times it (Open items).
 - The ECO stage on the routed database repairs hold to 15 ps and keeps 15 ps
   of setup on the paths that it buffers (`flow/fast/eco.tcl`).
 
@@ -413,6 +445,68 @@ unreachable bit of the credit select, two carry terms of one adder lane each)
 are listed in `signoff/pending` with their causes (runs/fast_0.rst,
 runs/fast_1.rst).
 
+## Releases 1.4 and 2.1: the handshake mend, new layouts
+
+Releases 1.4 and 2.1 make two changes to both grades and are laid out again
+from RTL (plan, section 15):
+
+- The register handshake keeps an access open for the ring cycle after the
+  ring side takes the read data (a flop of request and synchronized
+  acknowledge, cleared by the ring reset). A core reset of minimum length can
+  cut the acknowledge to one ring cycle, and the poll that straddled the load
+  of the read data then returned a torn value. It now comes back BUSY
+  (interface specification, section 9.3).
+- The shift mode holds `scan_mode` alone, so shift, capture and the
+  scan-enable tree to every SE pin and clock-gate test pin are timed at the
+  10 ns test clock at every corner (`constraints/1_4/shift.sdc`,
+  `constraints/2_1/shift.sdc`).
+
+The change is `eco/handshake/handshake_rtl.patch`, which make applies to
+copies of the 1.3 RTL (`build/r14/src`) and of `rtl_fast/`
+(`build/r21/src`), and the bench is release 1.3's with the case
+`core_reset_read_poll_straddle` added by `eco/handshake/handshake_tb.patch`.
+The case fails on the RTL of 1.3 and 2.0 and passes on the patched copies
+(runs/own_checks.rst). Release 1.4 is laid out by the stages of the 870 ps
+grade at 943 ps, with release 1.0's die and pins and the spares of release
+1.2 placed by the flow (`flow/release_1_4/config.mk`). Release 2.1 is laid
+out by the flow of release 2.0, whose ECO stage also splits loads near their
+slew limit at any corner onto a buffer of their own
+(`flow/release_2_1/eco.tcl`). The sources, constraints and flow scripts of
+releases 1.0 to 2.0 are unchanged.
+
+The table gives release 1.4 against release 1.3 and release 2.1 against
+release 2.0, each from sign-off's figures and the project's own checks in its
+release run (runs/release_1_4.rst, runs/release_1_3.rst,
+runs/release_2_0.rst).
+
+| Figure | Release 1.3 | Release 1.4 | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS, with the release bars | SIGNOFF PASS, 28 passed; with the release bars 29 passed, record 17 of 17 | SIGNOFF OPEN, 24 passed | SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants and gatesim, all on the locked bench's counters run; with the release bars SIGNOFF FAIL, 25 passed, record 17 of 17, the same four checks failed |
+| Setup, func, SS / TT / FF | +21.5 / +147.2 / +203.4 ps | +13.1 / +135.0 / +188.8 ps | +12.6 / +99.3 / +151.7 ps | +14.5 / +116.8 / +166.0 ps |
+| Setup, shift, SS | +891.4 ps | +896.4 ps | +833.7 ps | +817.8 ps |
+| Hold, worst, SS / TT / FF | +18.3 / +10.9 / +3.7 ps | +11.0 / +13.4 / +9.4 ps | +24.2 / +17.1 / +7.3 ps | +13.6 / +13.9 / +5.4 ps |
+| `scan_en` timed in shift | no | yes, hold +71.2 ps at FF | no | yes, hold +73.3 ps at FF |
+| Power (workload, TT) | 41.42 mW | 41.47 mW | 44.85 mW | 44.94 mW |
+| Static IR drop, VDD / VSS | 2.29% / 1.71% | 2.33% / 1.69% | 2.56% / 1.89% | 2.57% / 1.88% |
+| placed_cells, synthesized cells | 39,767, 32,720 | 41,027, 33,057 | 44,015, 35,355 | 44,899, 35,685 |
+| SLVT share | 14.2% | 13.2% | 11.5% | 11.3% |
+| Insertion, SS / FF (routed) | 293.0 / 186.4 ps | 292.7 / 188.5 ps | 299.1 / 193.1 ps | 309.0 / 201.7 ps |
+| Register skew, SS / FF | 49.4 / 37.8 ps | 46.2 / 37.0 ps | 46.1 / 37.6 ps | 58.9 / 48.6 ps |
+| Port registers from the mean, SS | 23.9 ps (limit 47.2) | 23.1 ps (limit 47.2) | 20.5 ps (limit 43.5) | 36.5 ps (limit 43.5) |
+| Clock-pin slew at TT | 39.2 ps | 41.5 ps | 54.5 ps | 59.5 ps (limit 60) |
+| Scan chains | 8 of 982 to 999 | 8 of 985 | 8 of 1,001 to 1,002 | 8 of 1,001 to 1,002 |
+| Spare distance, worst register | 27.7 um | 28.7 um | 23.9 um | 26.3 um |
+| Wire, vias | 427,464 um, 432,460 | 425,716 um, 435,340 | 429,394 um, 455,097 | 435,011 um, 464,127 |
+
+Release 2.1's tree came out with less margin than release 2.0's, from the
+same settings: the worst register clock pin has 59.5 ps of slew at TT against
+sign-off's 60 ps, and the port registers lie within 36.5 ps of the mean at SS
+against 43.5 ps. Both pass. The locked bench's counters run fails at 870 ps
+as in release 2.0 and stands in `signoff/pending`; with that run at 943 ps
+(`signoff/agg_slice_2_1_function.toml`, run r21_function) the bench passed
+16 of 16 items, coverage reached 414 of 414 lines and 114 of 114 branches,
+and the mutant draw caught 30 of 30 and 18 of 20.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
@@ -427,7 +521,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 1.3 and of the 870 ps grade, beside the grade's flow through placement with its log, floorplan and track-share checks and the early sign-off run (11 passed, 0 failed in 15 minutes in a rehearsal on commit 9bbd5ac from a fresh clone with an empty home folder; release 1.2 has the function of release 1.1, so its function checks are those of 1.1) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 2.0, 1.4 and 2.1, beside the flows of releases 1.4 and 2.1 through placement with their log, floorplan and track-share checks and early sign-off runs (16 passed, 0 failed in 32 minutes in a rehearsal on commit 264c217 from a fresh clone with an empty home folder, beside the release run's sign-offs of releases 1.1 to 1.3, at a load of about 20 on 15 cores); the ECO releases 1.1 to 1.3 are checked by their own sign-off targets, outside CI |
 | `make place` | derived stack, synthesis, floorplan, scan swap, placement and chain stitching |
 | `make cts`, `make route`, `make gds` | the later stages, each gated on the one before |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` |
@@ -453,6 +547,10 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make path-classes CLASSES_ODB=...` | setup slack at 870 ps by path class on any placed or routed database |
 | `make signoff-fast` | the grade to GDS, the sign-off run of `signoff/agg_slice_fast.toml`, the project's own checks on the grade's final database and the views of the grade |
 | `make views-fast` | the views of the grade under `build/fast/views`, each read back, with the abstract's pins compared to release 1.0's |
+| `make r14-src`, `make r21-src` | the RTL and bench of releases 1.4 and 2.1: the 1.3 sources and `rtl_fast/` with the patches of `eco/handshake/` applied, under `build/r14/src` and `build/r21/src` |
+| `make r14-place`, `make r14-gds`, `make r21-place`, `make r21-gds` | the grade's stages for release 1.4 (943 ps) and release 2.1 (870 ps), under `build/r14/flow` and `build/r21/flow`; every check target of release 1.0 runs on them as `make r14-TARGET` and `make r21-TARGET` |
+| `make signoff-1.4`, `make signoff-2.1` | each release to GDS, its sign-off run (`signoff/agg_slice_1_4.toml`, `signoff/agg_slice_2_1.toml`), the project's own checks on its final database and its views |
+| `make views-1.4`, `make views-2.1` | the views of each release under `build/r14/views` and `build/r21/views`, each read back, with the abstract's pins compared to release 1.0's |
 | `make model` | the protocol models, outside CI |
 
 ## Documents
