@@ -585,9 +585,9 @@ The table gives what changes for the chip, from the release run of 1.4 and
 Item                    Release 1.4                            Release 2.1
 ======================  =====================================  =====================================
 Replaces                release 1.3                            release 2.0
-Mean clock arrival      246 ps at SS                           @R21_ARRIVAL@
-Workload power at TT    41.5 mW (estimate)                     @R21_POWER_INT@
-Static IR drop          2.33% VDD, 1.69% VSS (estimate)        @R21_IR_INT@
+Mean clock arrival      246 ps at SS                           248 ps at SS
+Workload power at TT    41.5 mW (estimate)                     44.9 mW (estimate)
+Static IR drop          2.33% VDD, 1.69% VSS (estimate)        2.57% VDD, 1.88% VSS (estimate)
 Shift SDC               ``constraints/1_4/shift.sdc``,         ``constraints/2_1/shift.sdc``,
                         ``scan_en`` timed                      ``scan_en`` timed
 Functional SDC          ``constraints/func.sdc``               ``constraints/fast/func.sdc``

@@ -197,6 +197,18 @@ placement (run place_2). The grade's RTL forms the count for both values of
 release 1.4 keeps the RTL of 1.3, so that path is the one that starts
 furthest from closure at its placement.
 
+The table gives sign-off's mean ``clk`` arrival in the functional mode, midway
+between early and late arrivals, from the reports of ``make signoff-1.4`` and
+``make signoff-2.1`` in this run (the ``--release`` runs read the same
+figures). Sign-off does not write these figures to its record rows.
+
+=======  ========  ========  ========
+Release  SS (ps)   TT (ps)   FF (ps)
+=======  ========  ========  ========
+1.4      245.6     185.4     153.0
+2.1      247.7     186.7     153.9
+=======  ========  ========  ========
+
 7. Failed or unchecked
 ======================
 
